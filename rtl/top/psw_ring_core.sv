@@ -1,0 +1,91 @@
+// Core side of the configuration handshake.
+// A synchronized rising request captures the ring's shadow and raises ack,
+// which falls again once the request is seen low. The captured configuration
+// is applied at the next frame start, or at once while none is applied. After
+// a core reset the reload level asks the ring to send its shadow again.
+module psw_ring_core
+  import psw_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic req,
+  input  cfg_t shadow_cfg,
+  input  logic shadow_bist_start,
+  output logic ack,
+  output logic reload,
+  input  logic frame_start,
+  output cfg_t cfg,
+  output logic cfg_valid,
+  output logic bist_request
+);
+
+  logic req_sync;
+  logic req_seen;
+  logic capture;
+  logic reload_pending;
+
+  psw_sync #(.WIDTH(1)) u_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (req),
+    .q     (req_sync)
+  );
+
+  assign capture = req_sync && !req_seen;
+
+  // Handshake
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_seen <= 1'b0;
+      ack <= 1'b0;
+      reload_pending <= 1'b1;
+      reload <= 1'b0;
+      bist_request <= 1'b0;
+    end else begin
+      req_seen <= req_sync;
+      bist_request <= capture && shadow_bist_start;
+      reload <= reload_pending && !capture;
+      if (capture) begin
+        ack <= 1'b1;
+        reload_pending <= 1'b0;
+      end else if (!req_sync) begin
+        ack <= 1'b0;
+      end
+    end
+  end
+
+  // Captured configuration
+  cfg_t captured;
+  logic captured_valid;
+  logic apply;
+
+  assign apply = captured_valid && (frame_start || !cfg_valid);
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      captured <= shadow_cfg;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      captured_valid <= 1'b0;
+    end else if (capture) begin
+      captured_valid <= 1'b1;
+    end else if (apply) begin
+      captured_valid <= 1'b0;
+    end
+  end
+
+  // Applied configuration
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg <= '0;
+      cfg_valid <= 1'b0;
+    end else if (apply) begin
+      cfg <= captured;
+      cfg_valid <= 1'b1;
+    end
+  end
+
+endmodule

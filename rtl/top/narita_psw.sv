@@ -135,6 +135,7 @@ module narita_psw
 
   // BIST control
   logic            core_idle;
+  logic            between_frames;
   logic            bist_pending;
   logic            bist_run;
   bist_cmd_t       bist_cmd;
@@ -148,6 +149,7 @@ module narita_psw
     .rst_n            (core_reset_n),
     .bist_request     (bist_request),
     .core_idle        (core_idle),
+    .between_frames   (between_frames),
     .bist_pending     (bist_pending),
     .bist_run         (bist_run),
     .bist_cmd         (bist_cmd),
@@ -199,7 +201,8 @@ module narita_psw
     .quarter_index  (quarter_index),
     .frame_start    (frame_start),
     .block_accepted (block_accepted),
-    .intake_busy    (intake_busy)
+    .intake_busy    (intake_busy),
+    .between_frames (between_frames)
   );
 
   // Coarse search and band

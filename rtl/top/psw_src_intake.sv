@@ -33,7 +33,8 @@ module psw_src_intake (
 
   output logic         frame_start,
   output logic         block_accepted,
-  output logic         intake_busy
+  output logic         intake_busy,
+  output logic         between_frames
 );
 
   logic        running;
@@ -61,7 +62,8 @@ module psw_src_intake (
 
   assign slot_free = !(|(blk_valid & ~blk_ready));
   assign boundary = beat_count == 5'd0;
-  assign boundary_ok = !bist_pending && !quarter_busy && (frame_open || core_idle);
+  // A pending BIST waits for the open frame to end, so its blocks keep coming
+  assign boundary_ok = !quarter_busy && (frame_open || (core_idle && !bist_pending));
   assign src_ready = running && cfg_loaded && !bist_run && !hold && slot_free && (!boundary || boundary_ok);
   assign accept = src_valid && src_ready;
 
@@ -72,6 +74,7 @@ module psw_src_intake (
   assign keep_beat = accept && (boundary ? (src_sof || frame_open) : !discard);
   assign block_end = accept && beat_count == 5'd31;
   assign last_block = block_bx == cfg_width - 8'd1 && block_by == cfg_height - 8'd1;
+  assign between_frames = !frame_open || hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)

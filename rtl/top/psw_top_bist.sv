@@ -1,6 +1,6 @@
 // BIST control of the whole block.
-// A captured BIST start waits until no block is in flight and no AXI read is
-// outstanding, then raises bist_run, lets the core stay idle for a few
+// A captured BIST start waits for the end of the open frame, with no block in
+// flight and no AXI read outstanding, then raises bist_run, lets the core stay idle for a few
 // cycles, and starts the band's sequencer and the four slices together. When
 // every sequencer has finished, the 20 fail bits and the run length are
 // latched together with bist_done for the ring.
@@ -11,6 +11,7 @@ module psw_top_bist
   input  logic                     rst_n,
   input  logic                     bist_request,
   input  logic                     core_idle,
+  input  logic                     between_frames,
   output logic                     bist_pending,
   output logic                     bist_run,
   output bist_cmd_t                bist_cmd,
@@ -85,7 +86,7 @@ module psw_top_bist
         // Start only from the registered pending bit, so the intake has seen it
         // for a cycle and takes no new block in the cycle that bist_run rises.
         IDLE: begin
-          if (bist_pending && core_idle) begin
+          if (bist_pending && core_idle && between_frames) begin
             state <= QUIET;
             quiet_count <= '0;
             bist_pending <= 1'b0;

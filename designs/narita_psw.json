@@ -88,7 +88,8 @@
       "+test=frame_change",
       "+test=backpressure",
       "+test=edges",
-      "+test=search"
+      "+test=search",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },
@@ -97,7 +98,8 @@
   "macros": [
     "RM_IHPSG13_1P_512x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+    "RM_IHPSG13_1P_64x64_c2_bm_bist",
+    "psw_slice"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -89,7 +89,8 @@
       "+test=frame_change",
       "+test=backpressure",
       "+test=edges",
-      "+test=search"
+      "+test=search",
+      "+test=test_mode"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,0 +1,15 @@
+# Tool commands of the flow, kept apart so that the flow can change tools in one place
+
+THREADS ?= 4
+
+SYNTH_TOOL := gatesyn
+PNR_TOOL   := laypnr
+EQ_TOOL    := eqcheck
+SIM_TOOL   := poppy
+
+# synthesis script and the layout shell
+SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
+LAYOUT     = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
+
+# equivalence of a placed netlist with the RTL
+EQUIVALENT_RTL = tools/equivalence.sh

@@ -3,7 +3,7 @@ include = "signoff/narita_psw.limits.toml"
 design = "designs/narita_psw.json"
 
 [files]
-synth = "build/narita_psw/synth/narita_psw.v"
+synth = "build/narita_psw/1_synth.v"
 def = "build/narita_psw/final/narita_psw.def"
 gds = "build/narita_psw/final/narita_psw.gds"
 
@@ -36,7 +36,7 @@ lib = { slow = "build/psw_slice/views/psw_slice_slow.lib", typical = "build/psw_
 report = "build/signoff/psw_slice/report.json"
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by location after the floorplan"

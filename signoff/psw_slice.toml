@@ -3,7 +3,7 @@ include = "signoff/psw_slice.limits.toml"
 design = "designs/psw_slice.json"
 
 [files]
-synth = "build/psw_slice/synth/psw_slice.v"
+synth = "build/psw_slice/1_synth.v"
 def = "build/psw_slice/final/psw_slice.def"
 gds = "build/psw_slice/final/psw_slice.gds"
 
@@ -18,6 +18,101 @@ sdc = ["constraints/psw_slice_bist.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/psw_slice_shift.sdc"]
+
+# Slice port budgets in func and bist, set from the placed top (runs/slice_budgets.rst);
+# every port in shift, and the test pins, at 40% of the clock period
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func", "bist"]
+input_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = ["blk_valid", "blk_last", "blk_data*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 1.1]
+
+[[timing.port]]
+name = ["cand_valid", "cand_data*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 1.2]
+
+[[timing.port]]
+name = ["wreq_ready"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["wfill_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = ["wdone"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.9]
+
+[[timing.port]]
+name = ["mv_ready"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["cfg_*"]
+modes = ["func", "bist"]
+input_ns = [0.0, 0.8]
+
+[[timing.port]]
+name = ["bist_start"]
+modes = ["func", "bist"]
+input_ns = [0.0, 1.1]
+
+[[timing.port]]
+name = ["blk_ready"]
+modes = ["func", "bist"]
+output_ns = [0.0, 5.9]
+
+[[timing.port]]
+name = ["cand_ready"]
+modes = ["func", "bist"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["wreq_valid"]
+modes = ["func", "bist"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["wreq_data*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 1.8]
+
+[[timing.port]]
+name = ["mv_valid"]
+modes = ["func", "bist"]
+output_ns = [0.0, 4.9]
+
+[[timing.port]]
+name = ["mv_data*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 2.1]
+
+[[timing.port]]
+name = ["bist_done"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["bist_fail*"]
+modes = ["func", "bist"]
+output_ns = [0.0, 0.7]
+
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "sg13g2_buf_4"
+load_ff = 20
+
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"

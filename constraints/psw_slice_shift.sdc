@@ -1,0 +1,3 @@
+# Slice, shift mode
+set mode shift
+source [file join [file dirname [info script]] psw_slice.sdc]

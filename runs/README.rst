@@ -1,0 +1,56 @@
+Runs
+====
+
+Each row is one layout run of a level, as far as the stage it reached. Slack is at the slow corner
+(1.08 V, 125 C) with ideal clocks, scan flops, 5% OCV and 250 ps setup uncertainty, from the
+detailed placement's reports. Hold is not repaired before the clock tree, so the hold column is
+only a reading. Overflow is the global router's total over every layer. No run has reached
+detailed routing yet, so there is no DRC count. Area is the placed cell and macro area, with the
+utilization as the specification defines it (slice: over the slice outline, top: the top's own
+cells and the band macros over the band).
+
+===  ==========  =================  ============  ========  ========  =========  ========  ===  ==========  ===========
+Run  Level       Outline (um)       Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)  Utilization
+===  ==========  =================  ============  ========  ========  =========  ========  ===  ==========  ===========
+R1   psw_slice   917.28 x 1406.16   detail place  +1.87     0.00      -0.52      not kept  n/a  890,874     69.1%
+R1   narita_psw  3778.56 x 1890.00  detail place  -0.21     -0.67     -0.67      not kept  n/a  1,514,586   85.5%
+R2   psw_slice   1070.40 x 1515.78  detail place  +1.58     0.00      -0.66      0         n/a  843,700     52.0%
+R3   narita_psw  4392.96 x 2196.48  detail place  +0.19     0.00      -0.68      0         n/a  1,510,785   51.7%
+R4   narita_psw  4392.96 x 2196.48  detail place  +0.84     0.00      -0.63      not kept  n/a  1,508,729   51.6%
+R5   psw_slice   1070.88 x 1515.78  detail place  +1.46     0.00      -0.54      not kept  n/a  845,257     52.1%
+R5   narita_psw  4392.96 x 2196.48  detail place  +1.13     0.00      -0.63      not kept  n/a  1,513,198   51.8%
+R6   psw_slice   1070.88 x 1515.78  detail place  +1.74     0.00      -0.54      0         n/a  844,854     52.0%
+R6   narita_psw  4392.96 x 2196.48  detail place  +0.97     0.00      -0.63      0         n/a  1,515,080   51.8%
+R7   psw_slice   1070.88 x 1515.78  detail place  +1.74     0.00      -0.54      0         n/a  844,854     52.0%
+R7   narita_psw  4392.96 x 2196.48  detail place  +0.97     0.00      -0.63      0         n/a  1,513,175   51.8%
+R8   narita_psw  4392.96 x 2196.48  detail place  +1.09     0.00      -0.64      0         n/a  1,509,969   51.6%
+R9   psw_slice   1070.88 x 1515.78  detail place  +1.74     0.00      -0.54      0         n/a  844,854     52.0%
+R9   narita_psw  4392.96 x 2196.48  detail place  +0.21     0.00      -0.63      0         n/a  1,509,775   51.6%
+===  ==========  =================  ============  ========  ========  =========  ========  ===  ==========  ===========
+
+R1 is the first placement of both levels, at 128 absolute-difference units and the outline of the
+plan. The top RTL did not elaborate then, so R1's top was built from a copy of it with its port names
+corrected. R2 and R3 are the first placements at 96 units in the outlines derived from the measured
+areas. R4 adds the band read-data regions and moves each slice's reset pipeline flop into its port
+bank. R5 puts the slice budgets taken from R4 into the slice constraints, and R6 raises the four
+budgets that R5's top exceeded. R7 legalizes the placement at the end of the global placement
+stage, because the CI floorplan check found 264 repair buffers of R6's slice inside macro
+keep-outs there (the detailed placement stage had always removed them). R8 repeats R7 after a
+comment change in the slice constraints. The slice came out the same, but the top placed
+differently and exceeded four slice budgets, which the flow now reports as a failure. R9, the
+present flow, holds the top's boundary paths to the slice budgets while the top is placed and
+repaired (see ``slice_budgets.rst``).
+
+The records below explain the runs that decided something.
+
+================================ ==================================================================
+Record                           Decision
+================================ ==================================================================
+``cell_counts.rst``              96 absolute-difference units a slice, and the flops per level
+``outline_resize.rst``           outlines at 52% utilization, from R1 to R2 and R3
+``band_read_region.rst``         band read-data registers held to the macros' pin edge (R3 to R4)
+``slice_budgets.rst``            the slice's port budgets, and the top held to them
+``flow_checks.rst``              the CI flow checks, each shown failing on a faulty input
+``dr8_band_to_array.rst``        placed timing from the band to the coarse array
+``dr10_slice_congestion.rst``    global-route congestion and corridor use of the placed slice
+================================ ==================================================================

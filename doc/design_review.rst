@@ -1,0 +1,184 @@
+========================
+Narita-PSW design review
+========================
+
+The plan was reviewed against the requirements before any design work, and the changes that followed
+were reviewed a second time. Each finding below was shown with a failing case. The table keeps the
+case, its severity, the fix and the test or run that covers it, with its state. "Passed" names a run
+that has passed, "planned" a test or run that is defined but has not run to a pass yet, and "open" a
+finding that nothing covers yet. The testbench states come from one Verilator run of each test (seed
+1), the protocol model states from one run of the model checker, and the layout states from the runs
+in the run table.
+
+Plan review
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The ring signalled a new configuration by toggling a bit. A ring reset after one update sets
+       the toggle back, and the core captures the reset shadow as if it were new. After two updates
+       a core reset sees no change and never reloads. A reset in the capture cycle clears shadow
+       bits while the core samples them.
+     - high
+     - Four-phase level handshake with capture on the synchronized rising request. The shadow has no
+       reset and changes only while no request is up. The core raises a reload level after its
+       reset. The ring ignores its controls for two cycles after release.
+     - Testbench run ``handshake``: ring reset alone after one and after two updates, core reset
+       alone after two updates, each reset in each handshake cycle (passed). Run ``resets``: a ring
+       access in the first cycle after release (passed)
+   * - DR-2
+     - Block row 0 needs quarter rows 0 to 15, but the refill brings four rows per block row, so the
+       first rows of a frame were never loaded. After BIST the band held the March pattern for seven
+       block rows. A band burst still returning when BIST starts writes next to an ``A_BIST_EN``
+       edge, which the macro forbids.
+     - high
+     - Band rows carry a valid state cleared at frame start, core reset and BIST. Rows 0 to 19 are
+       fetched before the first search. BIST starts only between frames with no read outstanding,
+       and both enables are low around each ``A_BIST_EN`` edge.
+     - Testbench run ``bist``: a frame, BIST, then a second frame checked against the model
+       (passed). Assertion on the enable rule at each macro (open)
+   * - DR-3
+     - The reset pipeline flop north of a slice sat before the test bypass. In shift it carries
+       chain data, and every 0 passing through it resets the slice and destroys its three chains'
+       load.
+     - high
+     - The bypass mux sits after the pipeline flop, on the slice side (``psw_reset_pipe``).
+     - Scan shift simulation through each chain, with patterns that hold 0 and 1 in those flops
+       (planned)
+   * - DR-4
+     - With a 1,920-byte pitch and a 4 KB aligned base, row 2 starts at byte 3,840. A 4-word segment
+       from byte 4,088 crosses 4,096, and so does the 480-byte quarter row 8. AXI4 forbids both.
+     - high
+     - A row segment that crosses a 4 KB boundary is split into two bursts.
+     - AXI memory model of the testbench, which asserts in each run that no burst crosses 4 KB, with
+       1080p pitches in run ``workload`` (passed). Protocol model, ``no_split`` copy (passed)
+   * - DR-5
+     - The crossing bus stations were cleared by the core reset. The bus belongs to the encoder and
+       has a fixed latency, so a reset of N cycles drops or zeroes about N + 4 write-back beats.
+     - medium
+     - The stations have no reset, and the bus keeps its two-cycle latency through any reset.
+     - Assertion in each testbench run that ``wb_out`` equals ``wb_in`` two cycles earlier, with
+       each reset alone in run ``resets`` (passed)
+   * - DR-6
+     - With one half-resolution slot per candidate, a B inside A's held rectangle was skipped while
+       B's slot still held an older block. With a 16-row half region, B's new rows overwrote A's
+       before A was searched.
+     - high
+     - One half-resolution region of 64 x 32 pixels holds one window at a time. B is requested after
+       A's search and fetched only where it lies outside A.
+     - Protocol model, no error in 5,178,646 states (passed). Testbench run ``search``, with
+       adjacent candidates and with candidates at opposite ends of the range (passed)
+   * - DR-7
+     - Window fetches were not clipped. The first block of a frame with a zero vector fetched rows
+       -4 to -1, below the plane's base, in about 190 blocks of each 1080p frame.
+     - medium
+     - Each window and band row is clipped to the plane before its address is issued.
+     - Testbench run ``edges`` on small frames with vectors into each corner and edge, with the AXI
+       memory model asserting that every byte lies in a plane row (passed)
+   * - DR-8
+     - The coarse array sat under bands 0 and 1, so band 3's read data travelled about 3 mm in a
+       path with about 1.3 ns of margin.
+     - medium
+     - The coarse array is centred below band 1, the gap and band 2, with the allocator in the gap.
+     - Band-to-array paths of the placed top: worst slack +2.92 ns in run R7, with ideal clocks
+       (passed at placement, to be repeated after the clock tree)
+   * - DR-9
+     - Block n+4's 32 source beats can arrive while block n is still searched, and the source buffer
+       is single-ported.
+     - medium
+     - A source write wins over a search read, and the search waits, at most 32 cycles a block. The
+       1,840-cycle budget counts this.
+     - ``FIGURE slice_cycles_per_block`` of run ``workload`` at 96 units and 64-cycle AXI latency:
+       890.8 against 1,840 (passed)
+   * - DR-10
+     - Two 60 um corridors give about 500 tracks on Metal2 and Metal4, and about 370 signals had to
+       pass the northern macro pair before clock, reset and scan.
+     - high
+     - The refinement controller moved into the port region, source and window fills share one write
+       path, and the corridors were widened. About 227 signals remain by estimate, and each corridor
+       must stay under 60% of its tracks. The outline later grew to 1,070.88 um for its measured
+       area, with corridors of about 138 um.
+     - Global route of the placed slice in run R7: corridors at 26% to 41% of their tracks, no
+       overflow (passed)
+   * - DR-11
+     - The cell limits of the sign-off configuration are twice the estimates, so the size check
+       passes a design three times the estimate.
+     - medium
+     - None. The limit is a ceiling, because synthesis settings alone move the count by half. The
+       size is held by choosing ``AD_UNITS`` nearest the estimate and by the 52% utilization target.
+     - Run record Cell counts and the choice of AD_UNITS, at the first synthesis: the slice within
+       its limit, the top over it (open). README table (planned)
+   * - DR-12
+     - The macro inputs need up to 1.05 ns of hold at the slow corner and 0.41 ns at the fast one,
+       against 0.13 to 0.45 ns of clock-to-output. About 2,900 pins would need delay cells.
+     - medium
+     - The slice macros are clocked about 0.6 ns before their registers (see R2-2), and delay cells
+       take what remains at the slow corner and at the band's inputs.
+     - Hold slack at both corners in sign-off, and each level's clock tree latency report (planned)
+   * - DR-13
+     - A slice chain holds a third of a slice's flops and a top chain a quarter of the top's. The 16
+       chains are within 10% only if the top has 1.21 to 1.47 times a slice's flops, which nothing
+       ensured.
+     - medium
+     - Flops are counted at the first synthesis, and a top segment may run ahead of each slice chain
+       to bring all 16 level.
+     - Chain check on the stitched netlists of run R7: all 16 boundary chains of 1,747 or 1,748
+       flops, with 110 top flops ahead of each slice chain (passed)
+   * - DR-14
+     - The top's utilization counted channels and margins, about 312,000 um2 that hold no cells, so
+       52% over the die less the slices meant 62% in the band.
+     - medium
+     - Top utilization counts the band alone. The die, sized from the placed areas, is now 4,392.96
+       x 2,196.48 um with a band of 665.58 um.
+     - Floorplan check on run R7: 52.0% in the slice and 51.8% in the band (passed)
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - Two frames back to back. The new frame's ``src_sof`` arrives while the old frame's last
+       blocks are still in the slices. The frame start invalidates the held rectangles and may apply
+       a new configuration, so the old blocks' window fills and searches run against state that no
+       longer belongs to them.
+     - high
+     - A beat with ``src_sof`` is accepted only when no block is in flight, no AXI read is
+       outstanding and no BIST is pending. The old frame drains first.
+     - Testbench run ``frame_change`` with two frames back to back (passed). Protocol model, copies
+       ``sof_busy`` and ``sof_reads`` fail without the rule (passed)
+   * - R2-2
+     - The plan clocked the slice's macros 0.6 ns after their registers. That adds 0.6 ns to the
+       macro input hold (1.65 ns for ``A_DIN`` at the slow corner) and takes 0.6 ns from the read.
+     - high
+     - The slice macros are clocked about 0.6 ns before the registers that drive them and capture
+       their data. By estimate, hold at the fast corner is then met, and the read gains 0.6 ns.
+     - Hold and setup slack at both corners in sign-off, and each level's clock tree latency report
+       (planned)
+   * - R2-3
+     - An update while a request is up either changes the shadow while the core may capture it, or
+       is lost without a trace.
+     - medium
+     - The update is rejected and sets ``update_rejected``. ``request_pending`` lets the host wait.
+     - Testbench run ``handshake``, with an update while a request is held up (passed)
+   * - R2-4
+     - ``bist_start`` stayed set in the shadow, so the reload after each later core reset started
+       BIST again and stalled the encoder for a BIST run.
+     - medium
+     - The ring clears ``bist_start`` in the shadow when the core acknowledges it.
+     - Testbench run ``bist``, with a core reset after the run (passed)

@@ -114,14 +114,15 @@ Plan review
      - medium
      - None. The limit is a ceiling, because synthesis settings alone move the count by half. The
        size is held by choosing ``AD_UNITS`` nearest the estimate and by the 52% utilization target.
-     - Run record Cell counts and the choice of AD_UNITS, at the first synthesis: the slice within
-       its limit, the top over it (open). README table (planned)
+     - Run record Cell counts and the choice of AD_UNITS, at the first synthesis: the slice (22,312)
+       and the top (44,286) within the size check's bound of one and a half times the limit, the top
+       at about three times its estimate. README table of cells against the estimates (passed)
    * - DR-12
      - The macro inputs need up to 1.05 ns of hold at the slow corner and 0.41 ns at the fast one,
        against 0.13 to 0.45 ns of clock-to-output. About 2,900 pins would need delay cells.
      - medium
-     - The slice macros are clocked about 0.6 ns before their registers (see R2-2), and delay cells
-       take what remains at the slow corner and at the band's inputs.
+     - All 20 macros are clocked about 0.6 ns before their registers (see R2-2), and delay cells
+       take what remains at the slow corner.
      - Hold slack at both corners in sign-off, and each level's clock tree latency report (planned)
    * - DR-13
      - A slice chain holds a third of a slice's flops and a top chain a quarter of the top's. The 16
@@ -158,16 +159,20 @@ Second review
        a new configuration, so the old blocks' window fills and searches run against state that no
        longer belongs to them.
      - high
-     - A beat with ``src_sof`` is accepted only when no block is in flight, no AXI read is
-       outstanding and no BIST is pending. The old frame drains first.
+     - After a complete frame, a beat with ``src_sof`` is accepted only when no block is in flight,
+       no AXI read is outstanding and no BIST is pending. An early ``src_sof``, which ends a frame
+       before its last block, is accepted and held, and the new frame starts only once the old one
+       has drained. Either way the old frame drains first.
      - Testbench run ``frame_change`` with two frames back to back (passed). Protocol model, copies
        ``sof_busy`` and ``sof_reads`` fail without the rule (passed)
    * - R2-2
      - The plan clocked the slice's macros 0.6 ns after their registers. That adds 0.6 ns to the
        macro input hold (1.65 ns for ``A_DIN`` at the slow corner) and takes 0.6 ns from the read.
+       The band's 900 delay cells rested on the same sign error.
      - high
-     - The slice macros are clocked about 0.6 ns before the registers that drive them and capture
-       their data. By estimate, hold at the fast corner is then met, and the read gains 0.6 ns.
+     - All 20 macros, in the slices and the band, are clocked about 0.6 ns before the registers that
+       drive them and capture their data. By estimate, hold at the fast corner is then met, and the
+       read gains 0.6 ns.
      - Hold and setup slack at both corners in sign-off, and each level's clock tree latency report
        (planned)
    * - R2-3

@@ -1,6 +1,7 @@
 // 64-word single-port SRAM with its read-data register
 module psw_sram_64x64 (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        men,
   input  logic        wen,
   input  logic        ren,
@@ -42,5 +43,14 @@ module psw_sram_64x64 (
   always_ff @(posedge clk) begin
     rdata <= macro_dout;
   end
+
+  // The macro wants both enables low in the cycle before and after an A_BIST_EN edge.
+  // A reset ends a BIST run at once, so the rule is not checked across one.
+  property enables_low_at_bist_switch;
+    @(posedge clk) disable iff (!rst_n)
+      $changed(bist_en) |-> !men && !bist_men && !$past(men) && !$past(bist_men);
+  endproperty
+
+  assert property (enables_low_at_bist_switch);
 
 endmodule

@@ -85,6 +85,7 @@ module psw_src_buffer (
 
   psw_sram_64x64 u_mem (
     .clk       (core_clk),
+    .rst_n     (core_rst_n),
     .men       (mem_en),
     .wen       (mem_write),
     .ren       (mem_read),

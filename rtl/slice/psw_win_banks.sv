@@ -75,6 +75,7 @@ module psw_win_banks (
 
     psw_sram_256x64 u_mem (
       .clk       (core_clk),
+      .rst_n     (core_rst_n),
       .men       (mem_en[b]),
       .wen       (mem_write[b]),
       .ren       (mem_read[b]),

@@ -101,6 +101,7 @@ module psw_band (
 
     psw_sram_512x64 u_sram (
       .clk       (clk),
+      .rst_n     (rst_n),
       .men       (men),
       .wen       (wen),
       .ren       (ren),

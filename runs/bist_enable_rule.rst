@@ -4,7 +4,7 @@ BIST enable rule at every macro
 The macros want both memory enables (``A_MEN`` and ``A_BIST_MEN``) low in the cycle before and the
 cycle after each edge of ``A_BIST_EN``. The testbench sees only the ports, so we put the rule into
 each SRAM wrapper as a concurrent assertion. Every testbench run then checks it at all 20 macros,
-in Verilator and in the four-state simulator, and a failure ends the run with an error. A core reset
+and a failure ends the run with an error. A core reset
 ends a BIST run at once, so the assertion is disabled while ``core_rst_n`` is low.
 
 To see that the assertion can fail, we ran the ``bist`` run on a copy of the project whose sequencer

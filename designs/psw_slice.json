@@ -5,14 +5,9 @@
     "rtl/common/psw_bist_collar.sv",
     "rtl/common/psw_bist_seq.sv",
     "rtl/common/psw_clock_gate.sv",
-    "rtl/common/psw_clock_mux.sv",
     "rtl/common/psw_pipe_reg.sv",
-    "rtl/common/psw_reset_pipe.sv",
-    "rtl/common/psw_reset_sync.sv",
     "rtl/common/psw_sram_256x64.sv",
-    "rtl/common/psw_sram_512x64.sv",
     "rtl/common/psw_sram_64x64.sv",
-    "rtl/common/psw_sync.sv",
     "rtl/slice/psw_best_select.sv",
     "rtl/slice/psw_refine_ctrl.sv",
     "rtl/slice/psw_sad_array.sv",
@@ -40,17 +35,10 @@
   "bench": {
     "top": "narita_psw_tb",
     "files": [
-      "rtl/common/psw_pkg.sv",
-      "rtl/common/psw_bist_collar.sv",
-      "rtl/common/psw_bist_seq.sv",
-      "rtl/common/psw_clock_gate.sv",
       "rtl/common/psw_clock_mux.sv",
-      "rtl/common/psw_pipe_reg.sv",
       "rtl/common/psw_reset_pipe.sv",
       "rtl/common/psw_reset_sync.sv",
-      "rtl/common/psw_sram_256x64.sv",
       "rtl/common/psw_sram_512x64.sv",
-      "rtl/common/psw_sram_64x64.sv",
       "rtl/common/psw_sync.sv",
       "rtl/top/narita_psw.sv",
       "rtl/top/psw_axi_rd.sv",

@@ -212,8 +212,16 @@ module psw_src_intake (
           column_sum[2*part_number[0]+h] <= 12'd8 + 12'(part_sum[h]);
         else
           column_sum[2*part_number[0]+h] <= column_total[h];
-        if (part_number[2:1] == 2'd3)
-          quarter_pixels[8*(4*part_number[4:3]+2*part_number[0]+h) +: 8] <= column_total[h][11:4];
+      end
+    end
+  end
+
+  // Quarter pixels, written through constant selects: pixel p is row p[3:2], column pair p[1], half p[0]
+  always_ff @(posedge clk) begin
+    if (part_valid && part_number[2:1] == 2'd3) begin
+      for (int p = 0; p < 16; p++) begin
+        if (p[3:2] == part_number[4:3] && p[1] == part_number[0])
+          quarter_pixels[8*p +: 8] <= column_total[p[0]][11:4];
       end
     end
   end

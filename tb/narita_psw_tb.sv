@@ -323,6 +323,7 @@ module narita_psw_tb;
     per_slice = real'(slice_sum) / real'(count - 4);
     $display("FIGURE cycles_per_block %0.1f", per_block);
     $display("FIGURE slice_cycles_per_block %0.1f", per_slice);
+    $display("workload: at most %0d bursts outstanding", axi_peak_outstanding);
   endtask
 
   task automatic wait_bist_done(input longint update_cycle, output psw_status_t status, output bit done);
@@ -341,8 +342,10 @@ module narita_psw_tb;
   // BIST between frames, a frame after it, and no second run after a core reset
   task automatic test_bist();
     psw_config_t cfg;
+    psw_config_t open_cfg;
     psw_status_t status;
     int frame;
+    int first;
     longint update_cycle;
     longint release_cycle;
     longint run_cycles;
@@ -350,17 +353,20 @@ module narita_psw_tb;
     bit done;
     power_on();
     cfg = make_config(4, 2, 2, 0);
-    write_config(cfg, 0);
+    open_cfg = make_config(6, 3, 21, 0);
+    write_config(open_cfg, 0);
 
-    // Request during a frame; the run must wait for the frame to drain
+    // Request during an open frame: its blocks keep being taken and the run waits for its last result
     u_ring.load(cfg, 1);
-    frame = queue_frame(cfg, texture_scene(seed, 5, -2, 2), 0);
+    src_gap_percent = 85;
+    first = queue_frame(open_cfg, texture_scene(seed, 5, -2, 2), 0);
     wait_results(2);
     u_ring.pulse_update();
     update_cycle = u_ring.update_time;
     u_ring.wait_request_done(40, status);
-    if (expected_results.size() == 0)
-      report_error("bist: frame ended before the request reached the core");
+    if (source_beats.size() == 0)
+      report_error("bist: frame fully sent before the request reached the core");
+    src_gap_percent = 0;
     wait_frames(60000);
 
     // The next frame is offered at once and must wait for the run
@@ -375,14 +381,45 @@ module narita_psw_tb;
     run_cycles = longint'(status.bist_cycles);
     if (status.bist_fail !== '0)
       report_error($sformatf("bist: fail bits 0x%05h", status.bist_fail));
-    if (status.bist_cycles == 0 || status.bist_cycles == 16'hFFFF)
+
+    // 2 + 20,480 + 6 sequencer cycles, plus a few to cross the port banks
+    if (status.bist_cycles < 20488 || status.bist_cycles > 20520)
       report_error($sformatf("bist: cycle count %0d", status.bist_cycles));
     if (status.request_pending !== 1'b0 || status.update_rejected !== 1'b0)
       report_error("bist: request flags set after the run");
     wait_frames(60000);
-    if (sof_accept_frame == frame && sof_accept_cycle < update_cycle + longint'(status.bist_cycles))
-      report_error($sformatf("bist: src_sof taken at cycle %0d, before the run could end (update %0d, %0d cycles)",
-                             sof_accept_cycle, update_cycle, status.bist_cycles));
+    if (sof_accept_frame != frame || sof_accept_cycle < frame_end_cycle[first] + run_cycles)
+      report_error($sformatf("bist: src_sof taken at cycle %0d, before a run after the last result at %0d could end",
+                             sof_accept_cycle, frame_end_cycle[first]));
+
+    // Request during an open frame that a held src_sof then ends early: the old frame drains, the
+    // run follows, and only then is the held frame started
+    u_ring.load(open_cfg, 1);
+    src_gap_percent = 90;
+    first = queue_frame(cfg, texture_scene(seed + 5, 3, 6, 2), 0);
+    repeat (2 * 32)
+      void'(source_beats.pop_back());
+    repeat (2)
+      void'(expected_results.pop_back());
+    while (sof_accept_frame != first)
+      @(negedge core_clk);
+    u_ring.pulse_update();
+    update_cycle = u_ring.update_time;
+    u_ring.wait_request_done(40, status);
+    if (source_beats.size() == 0)
+      report_error("bist: short frame fully sent before the request reached the core");
+    frame = queue_frame(open_cfg, texture_scene(seed + 6, -6, 2, 2), 1);
+    src_gap_percent = 0;
+    wait_bist_done(update_cycle, status, done);
+    wait_frames(60000);
+    if (done && status.bist_fail !== '0)
+      report_error($sformatf("bist: fail bits 0x%05h after an early frame end", status.bist_fail));
+    if (sof_accept_frame != frame || sof_accept_cycle >= frame_end_cycle[first])
+      report_error("bist: src_sof of an early frame end not taken while the old frame drained");
+    if (!axi_first_read.exists(frame) || axi_first_read[frame] < frame_end_cycle[first] + run_cycles)
+      report_error($sformatf("bist: held frame read its planes before the run could end (last result at %0d)",
+                             frame_end_cycle[first]));
+    write_config(cfg, 0);
 
     // Core reset alone: reload without a second run
     core_reset(8);
@@ -629,6 +666,7 @@ module narita_psw_tb;
     psw_status_t status;
     int first;
     int second;
+    int draining_reads;
     axi_latency_min = 1;
     axi_latency_max = 64;
     power_on();
@@ -645,8 +683,13 @@ module narita_psw_tb;
     wait_frames(60000);
     if (sof_accept_frame != second)
       report_error("frame change: second src_sof not taken");
+    else if (sof_accept_cycle <= frame_end_cycle[first])
+      report_error($sformatf("frame change: src_sof taken at cycle %0d, before the last result of the complete frame at %0d",
+                             sof_accept_cycle, frame_end_cycle[first]));
 
-    // A frame cut short after five blocks drains before the next one starts
+    // A frame cut short after five blocks: the src_sof beat is taken at once, and the old frame's
+    // windows are still read while it drains
+    draining_reads = axi_draining_reads;
     u_ring.load(first_cfg, 0);
     first = queue_frame(second_cfg, texture_scene(seed + 2, 2, 2, 2), 0);
     repeat (3 * 32)
@@ -661,6 +704,10 @@ module narita_psw_tb;
     wait_frames(60000);
     if (sof_accept_frame != second)
       report_error("frame change: src_sof after a short frame not taken");
+    else if (sof_accept_cycle >= frame_end_cycle[first])
+      report_error($sformatf("frame change: src_sof of an early frame end held off until cycle %0d", sof_accept_cycle));
+    if (axi_draining_reads == draining_reads)
+      report_error("frame change: no read of the short frame's planes after the next src_sof");
   endtask
 
   // Random stalls on every port
@@ -672,11 +719,11 @@ module narita_psw_tb;
     res_ready_percent = 40;
     src_gap_percent = 30;
     power_on();
-    cfg = make_config(6, 4, 9, 0);
+    cfg = make_config(8, 4, 9, 0);
     write_config(cfg, 0);
     void'(queue_frame(cfg, quadrant_scene(seed, 9, 2, -3, -7, 14, -1, -6, 5), 0));
 
-    // Results held off long enough to fill every slice
+    // Results held off long enough to fill every slice and the ports behind it
     wait_results(results_seen + 3);
     res_ready_percent = 0;
     repeat (15000) @(negedge core_clk);
@@ -689,6 +736,15 @@ module narita_psw_tb;
     cfg = make_config(7, 2, 10, 0);
     write_config(cfg, 0);
     run_frame(cfg, texture_scene(seed + 1, -21, 6, 3));
+
+    // Source a little slower than the slices. Blocks then land during full-resolution searches,
+    // whose source reads must wait for the writes.
+    arready_percent = 100;
+    res_ready_percent = 100;
+    src_gap_percent = 88;
+    cfg = make_config(16, 3, 23, 0);
+    write_config(cfg, 0);
+    run_frame(cfg, texture_scene(seed + 2, 13, -4, 2));
     if (axi_interleaved_beats == 0)
       report_error("backpressure: no read data of different IDs interleaved");
   endtask
@@ -728,6 +784,16 @@ module narita_psw_tb;
     scene = texture_scene(seed + 6, 0, 0, 0);
     scene.kind = SCENE_FLAT;
     scene.flat_value = 77;
+    run_frame(cfg, scene);
+
+    // White source on a black reference and the reverse, with every SAD at its maximum
+    cfg = make_config(3, 2, 22, 0);
+    write_config(cfg, 0);
+    scene.flat_value = 0;
+    scene.flat_source = 255;
+    run_frame(cfg, scene);
+    scene.flat_value = 255;
+    scene.flat_source = 0;
     run_frame(cfg, scene);
   endtask
 
@@ -830,8 +896,8 @@ module narita_psw_tb;
     repeat (20) @(negedge core_clk);
     if (expected_results.size() != 0)
       report_error($sformatf("%0d results missing", expected_results.size()));
-    $display("%0d results checked, %0d errors, %0d bursts, %0d interleaved beats", results_seen, error_count,
-             axi_bursts_accepted, axi_interleaved_beats);
+    $display("%0d results checked, %0d errors, %0d bursts, %0d interleaved beats, %0d reads while draining",
+             results_seen, error_count, axi_bursts_accepted, axi_interleaved_beats, axi_draining_reads);
     if (error_count == 0)
       $display("BENCH PASS");
     else

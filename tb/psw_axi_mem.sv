@@ -51,6 +51,7 @@ module psw_axi_mem (
     psw_burst_t burst;
     int unsigned first;
     int beats;
+    int oldest;
     first = araddr;
     beats = int'(arlen) + 1;
     axi_bursts_accepted++;
@@ -68,11 +69,20 @@ module psw_axi_mem (
     if ((first % 4096) + 8 * beats > 4096)
       report_error($sformatf("AXI: burst at 0x%08h of %0d beats crosses a 4 KB boundary", araddr, beats));
     for (int k = 0; k < beats; k++)
-      if (!word_readable(first + 8 * k)) begin
+      if (plane_owner(first + 8 * k) < 0) begin
         report_error($sformatf("AXI: burst at 0x%08h of %0d beats (ID %0d) reads 0x%08h outside every plane row",
                                araddr, beats, arid, first + 8 * k));
         break;
       end
+
+    // The new frame starts only once the frame before it has drained
+    if (readable_frames.first(oldest) && plane_owner(first) > oldest)
+      report_error($sformatf("AXI: burst at 0x%08h (ID %0d) reads frame %0d while frame %0d still drains", araddr,
+                             arid, plane_owner(first), oldest));
+    else if (readable_frames.num() > 1 && plane_owner(first) == oldest)
+      axi_draining_reads++;
+    if (plane_owner(first) >= 0 && !axi_first_read.exists(plane_owner(first)))
+      axi_first_read[plane_owner(first)] = core_cycle;
     if (outstanding >= MAX_OUTSTANDING)
       report_error($sformatf("AXI: burst at 0x%08h (ID %0d) accepted with %0d bursts outstanding", araddr, arid,
                              outstanding));
@@ -83,6 +93,8 @@ module psw_axi_mem (
     burst.due = core_cycle + longint'(random_range(axi_latency_min, axi_latency_max));
     bursts[arid].push_back(burst);
     outstanding++;
+    if (outstanding > axi_peak_outstanding)
+      axi_peak_outstanding = outstanding;
   endfunction
 
   function automatic void complete_beat();

@@ -15,12 +15,18 @@ module psw_scoreboard (
   bit waiting = 0;
   logic [47:0] held_data = '0;
   psw_expected_t expected;
+  int finished_frame = -1;
 
   initial begin
     res_ready = 0;
     forever begin
       @(negedge clk);
       res_ready = chance(res_ready_percent);
+
+      // A read issued at the edge of a frame's last result still counts for that frame
+      if (finished_frame >= 0)
+        readable_frames.delete(finished_frame);
+      finished_frame = -1;
 
       @(posedge clk);
       if (!rst_n) begin
@@ -44,6 +50,9 @@ module psw_scoreboard (
             report_error($sformatf("results: frame %0d got %s, expected %s (%s)", expected.frame,
                                    result_text(res_data), result_text(expected.word),
                                    candidate_text(expected.result)));
+          frame_end_cycle[expected.frame] = core_cycle;
+          if (expected_results.size() == 0 || expected_results[0].frame != expected.frame)
+            finished_frame = expected.frame;
         end
         results_seen++;
         result_cycles.push_back(core_cycle);

@@ -44,8 +44,7 @@ module psw_src_driver (
         if (!rst_n && port_checks_on)
           report_error("source: beat accepted during core reset");
         if (current.sof) begin
-          active_config = frame_configs[current.frame];
-          active_config_valid = 1;
+          readable_frames[current.frame] = 1;
           sof_accept_cycle = core_cycle;
           sof_accept_frame = current.frame;
         end

@@ -13,10 +13,9 @@ package psw_tb_pkg;
   // Frame memory by word address
   logic [63:0] memory_words[int unsigned];
 
-  // Configuration of the frame whose src_sof was accepted last
-  psw_config_t active_config;
-  bit active_config_valid = 0;
+  // Frames whose planes may be read: open from the src_sof transfer until the last result has left
   psw_config_t frame_configs[int];
+  bit readable_frames[int];
 
   typedef struct {
     logic [63:0] data;
@@ -47,9 +46,13 @@ package psw_tb_pkg;
   longint core_cycle = 0;
   longint sof_accept_cycle = -1;
   int sof_accept_frame = -1;
+  longint frame_end_cycle[int];
   int axi_partial_bursts = 0;
   int axi_bursts_accepted = 0;
   int axi_interleaved_beats = 0;
+  int axi_draining_reads = 0;
+  int axi_peak_outstanding = 0;
+  longint axi_first_read[int];
 
   function automatic void report_error(string text);
     error_count++;
@@ -96,6 +99,7 @@ package psw_tb_pkg;
     int motion_y[4];
     int noise;
     int flat_value;
+    int flat_source;
     int flat_x0;
     int flat_y0;
     int flat_x1;
@@ -171,6 +175,8 @@ package psw_tb_pkg;
   function automatic byte unsigned src_pixel(psw_scene_t scene, int x, int y);
     int quadrant;
     int noise;
+    if (scene.kind == SCENE_FLAT && scene.flat_source >= 0)
+      return byte'(scene.flat_source);
     if (scene.kind == SCENE_FLAT || in_flat_box(scene, x, y))
       return byte'(scene.flat_value);
     noise = 0;
@@ -192,6 +198,7 @@ package psw_tb_pkg;
     end
     scene.noise = noise;
     scene.flat_value = 128;
+    scene.flat_source = -1;
     scene.flat_x0 = 0;
     scene.flat_y0 = 0;
     scene.flat_x1 = 0;
@@ -206,7 +213,8 @@ package psw_tb_pkg;
     return ((value + step - 1) / step) * step;
   endfunction
 
-  // Bases sit a little past a 4 KB boundary so that rows and bursts straddle boundaries.
+  // Bases sit in the last kilobyte before a 4 KB boundary so that rows and bursts straddle
+  // boundaries. Their low bits change with the region, so every address bit is driven both ways.
   function automatic psw_config_t make_config(int width_blocks, int height_blocks, int unsigned region,
                                               bit hd_pitch);
     psw_config_t cfg;
@@ -215,9 +223,11 @@ package psw_tb_pkg;
     cfg.pitch_full = hd_pitch ? 1920 : round_up(16 * width_blocks + 8 * (region % 3), 8);
     cfg.pitch_half = hd_pitch ? 960 : round_up(8 * width_blocks + 16 * (region % 2), 8);
     cfg.pitch_quarter = hd_pitch ? 480 : round_up(4 * width_blocks, 8) + 8 * (region % 4);
-    cfg.ref_full_base = 32'h1000_0000 + region * 32'h0040_0000 + 32'h0000_0F40;
-    cfg.ref_half_base = round_up(cfg.ref_full_base + cfg.pitch_full * 16 * height_blocks, 4096) + 32'h0000_0E48;
-    cfg.ref_quarter_base = round_up(cfg.ref_half_base + cfg.pitch_half * 8 * height_blocks, 4096) + 32'h0000_0F08;
+    cfg.ref_full_base = 32'h1000_0000 + region * 32'h0040_0000 + 32'h0C00 + 8 * ((region * 37 + 5) % 128);
+    cfg.ref_half_base = round_up(cfg.ref_full_base + cfg.pitch_full * 16 * height_blocks, 4096) + 32'h0C00 +
+                        8 * ((region * 53 + 17) % 128);
+    cfg.ref_quarter_base = round_up(cfg.ref_half_base + cfg.pitch_half * 8 * height_blocks, 4096) + 32'h0C00 +
+                           8 * ((region * 29 + 41) % 128);
     return cfg;
   endfunction
 
@@ -237,7 +247,7 @@ package psw_tb_pkg;
     end
   endfunction
 
-  // A word read is legal when it starts inside a row of one of the active planes
+  // Word starts inside a plane row, whose readable end is the width rounded up to a word
   function automatic bit word_in_plane(int unsigned address, int unsigned base, int unsigned pitch,
                                        int width_bytes, int height);
     int unsigned offset;
@@ -249,16 +259,21 @@ package psw_tb_pkg;
     return (offset % pitch) < width_bytes;
   endfunction
 
-  function automatic bit word_readable(int unsigned address);
+  // Oldest readable frame whose planes hold the word, or -1
+  function automatic int plane_owner(int unsigned address);
+    psw_config_t cfg;
     int w;
     int h;
-    if (!active_config_valid)
-      return 0;
-    w = int'(active_config.width_blocks);
-    h = int'(active_config.height_blocks);
-    return word_in_plane(address, active_config.ref_full_base, active_config.pitch_full, 16 * w, 16 * h) ||
-           word_in_plane(address, active_config.ref_half_base, active_config.pitch_half, 8 * w, 8 * h) ||
-           word_in_plane(address, active_config.ref_quarter_base, active_config.pitch_quarter, 4 * w, 4 * h);
+    foreach (readable_frames[frame]) begin
+      cfg = frame_configs[frame];
+      w = int'(cfg.width_blocks);
+      h = int'(cfg.height_blocks);
+      if (word_in_plane(address, cfg.ref_full_base, cfg.pitch_full, 16 * w, 16 * h) ||
+          word_in_plane(address, cfg.ref_half_base, cfg.pitch_half, 8 * w, 8 * h) ||
+          word_in_plane(address, cfg.ref_quarter_base, cfg.pitch_quarter, 4 * w, 4 * h))
+        return frame;
+    end
+    return -1;
   endfunction
 
   // Frame set-up: memory image, expected results and source beats
@@ -327,6 +342,7 @@ package psw_tb_pkg;
     source_beats.delete();
     source_flush = 1;
     expected_results.delete();
+    readable_frames.delete();
   endfunction
 
   function automatic string candidate_text(psw_result_t result);

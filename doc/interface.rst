@@ -76,7 +76,7 @@ BIST run the next frame must therefore start with ``src_sof``.
 ``src_ready`` is low:
 
 * while the core is in reset, and after it until the core holds a configuration,
-* while BIST runs, and on the first beat of a block while BIST is pending,
+* while BIST runs, and on the first beat of a block between frames while BIST is pending,
 * while the beat cannot be passed on to the owning slice's port bank, or on the first beat of a block
   while the coarse search has not yet taken the previous block,
 * on the first beat of a block with ``src_sof`` set, while the previous frame is closed but blocks
@@ -115,12 +115,13 @@ least the plane's width in bytes.
 
 The block guarantees the following for each read burst.
 
-* Every byte read lies inside a plane row, in [base + y x pitch, base + y x pitch + width) for a row
-  y of that plane. Windows and band rows are clipped to the plane before an address is issued.
+* Every word read lies inside a plane row, in [base + y x pitch, base + y x pitch + width) for a row
+  y of that plane, with the width rounded up to whole 8-byte words. For an odd frame width the
+  quarter plane's rows end in the middle of a word, so the pitch must cover the rounded width. Windows and band rows are clipped to the plane before an address is issued.
 * No burst crosses a 4 KB boundary. A row segment that would cross one is split into two bursts.
 * ``m_axi_arsize`` is 3 and ``m_axi_arburst`` is INCR. A window burst has at most 4 beats and a band
   burst at most 60.
-* At most 8 bursts are outstanding.
+* At most 16 bursts are outstanding.
 
 ``m_axi_rready`` is 1 outside reset, so each beat is taken in the cycle it arrives. Beats of
 different IDs may interleave in any way. Beats of one ID must return in request order, as AXI4

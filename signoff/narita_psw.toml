@@ -30,9 +30,9 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 
 [[macro]]
 name = "psw_slice"
-lef = "build/psw_slice/views/psw_slice.lef"
+lef = "build/psw_slice/final/psw_slice.lef"
 gds = "build/psw_slice/final/psw_slice.gds"
-lib = { slow = "build/psw_slice/views/psw_slice_slow.lib", typical = "build/psw_slice/views/psw_slice_typ.lib", fast = "build/psw_slice/views/psw_slice_fast.lib" }
+lib = { slow = "build/psw_slice/final/psw_slice_slow.lib", typical = "build/psw_slice/final/psw_slice_typ.lib", fast = "build/psw_slice/final/psw_slice_fast.lib" }
 report = "build/signoff/psw_slice/report.json"
 
 [[inserted]]

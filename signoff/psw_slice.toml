@@ -124,6 +124,11 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+[[allow]]
+what = "unread_input"
+names = ["cand_data[62]", "cand_data[63]"]
+reason = "the two top bits of cand_data are padding in the candidate format and carry no data"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -12,8 +12,8 @@ module narita_psw_tb;
 
   logic core_clk = 0;
   logic ring_clk = 0;
-  logic core_rst_n = 1;
-  logic ring_rst_n = 1;
+  logic core_rst_n = 0;
+  logic ring_rst_n = 0;
 
   logic        m_axi_arvalid;
   logic        m_axi_arready;
@@ -185,6 +185,9 @@ module narita_psw_tb;
   always @(posedge ring_host_clk)
     if (port_checks_on && !ring_rst_n && ring_so !== 1'b0)
       report_error("ring: RING_SO not cleared during ring reset");
+
+  always @(negedge core_rst_n)
+    core_reset_cycle = core_cycle;
 
   // Resets
   task automatic core_reset(input int cycles);
@@ -455,6 +458,101 @@ module narita_psw_tb;
     wait_frames(60000);
     if (done && status.bist_fail !== '0)
       report_error($sformatf("bist: fail bits 0x%05h", status.bist_fail));
+  endtask
+
+  // One BIST run over the ring with the given macro faults; the fail bits must be exactly the
+  // faulty macros', and every fault must have been read
+  task automatic bist_with_faults(input string name, input psw_config_t cfg, input psw_sram_fault_t faults[$]);
+    psw_status_t status;
+    logic [MACROS-1:0] expected;
+    longint update_cycle;
+    bit done;
+    expected = '0;
+    sram_faults = faults;
+    foreach (faults[i])
+      expected[faults[i].macro] = 1'b1;
+    sram_fault_reads = '{default: 0};
+    sram_faults_on = 1;
+    u_ring.write_config(cfg, 1);
+    update_cycle = u_ring.update_time;
+    u_ring.wait_request_done(40, status);
+    wait_bist_done(update_cycle, status, done);
+    sram_faults_on = 0;
+    if (!done)
+      return;
+    if (status.bist_fail !== expected)
+      report_error($sformatf("bist fault %s: fail bits 0x%05h, expected 0x%05h", name, status.bist_fail, expected));
+    foreach (faults[i])
+      if (sram_fault_reads[faults[i].macro] == 0)
+        report_error($sformatf("bist fault %s: macro %0d never returned its fault", name, faults[i].macro));
+  endtask
+
+  function automatic psw_sram_fault_t sram_fault(int macro, int address, int bit_index, psw_fault_kind_t kind,
+                                                 int partner);
+    psw_sram_fault_t fault;
+    fault.macro = macro;
+    fault.address = address;
+    fault.bit_index = bit_index;
+    fault.kind = kind;
+    fault.partner = partner;
+    return fault;
+  endfunction
+
+  // Words of macro m: 512 in the band, 64 in a source buffer, 256 in a window bank
+  function automatic int macro_words(int macro);
+    if (macro < 4)
+      return 512;
+    return (macro % 4 == 3) ? 64 : 256;
+  endfunction
+
+  // BIST with injected SRAM faults: single faults of each macro kind, bridges that only one
+  // background shows, every macro at once under each such bridge, then a clean run
+  task automatic test_bist_fault();
+    psw_config_t cfg;
+    psw_sram_fault_t faults[$];
+    int bridge_pairs[12][2];
+    power_on();
+    cfg = make_config(2, 2, 23, 0);
+    write_config(cfg, 0);
+    for (int m = 0; m < MACROS; m++)
+      if (sram_models[m] != 1)
+        report_error($sformatf("bist fault: %0d macro models claim fail bit %0d", sram_models[m], m));
+
+    // Single faults
+    bist_with_faults("band 0 stuck at 1", cfg, '{sram_fault(0, 5, 17, FAULT_STUCK_AT_1, 0)});
+    bist_with_faults("band 3 last word", cfg, '{sram_fault(3, 511, 63, FAULT_STUCK_AT_0, 0)});
+    bist_with_faults("slice 0 full bank 0", cfg, '{sram_fault(4, 0, 2, FAULT_STUCK_AT_0, 0)});
+    bist_with_faults("slice 1 full bank 1 last word", cfg, '{sram_fault(9, 255, 40, FAULT_STUCK_AT_1, 0)});
+    bist_with_faults("slice 2 half bank, 0x55 only", cfg, '{sram_fault(14, 77, 8, FAULT_BRIDGE, 9)});
+    bist_with_faults("slice 3 source last word", cfg, '{sram_fault(19, 63, 5, FAULT_STUCK_AT_1, 0)});
+    bist_with_faults("slice 0 source, 0x33 only", cfg, '{sram_fault(7, 10, 48, FAULT_BRIDGE, 50)});
+    bist_with_faults("slice 2 source", cfg, '{sram_fault(15, 31, 30, FAULT_STUCK_AT_0, 0)});
+
+    // Bit pairs that differ under exactly one background: 0x55, then 0x33, then 0x0F
+    bridge_pairs = '{'{0, 1}, '{2, 3}, '{4, 5}, '{6, 7}, '{0, 2}, '{1, 3}, '{4, 6}, '{5, 7},
+                     '{0, 4}, '{1, 5}, '{2, 6}, '{3, 7}};
+    for (int p = 0; p < 12; p++) begin
+      faults.delete();
+      for (int m = 0; m < MACROS; m++) begin
+        int pair;
+        int byte_index;
+        int address;
+        pair = (p + m) % 12;
+        byte_index = (p + 3 * m) % 8;
+        case ((p + m) % 4)
+          0: address = 0;
+          1: address = macro_words(m) - 1;
+          default: address = random_range(1, macro_words(m) - 2);
+        endcase
+        faults.push_back(sram_fault(m, address, 8 * byte_index + bridge_pairs[pair][1], FAULT_BRIDGE,
+                                    8 * byte_index + bridge_pairs[pair][0]));
+      end
+      bist_with_faults($sformatf("every macro, bridge set %0d", p), cfg, faults);
+    end
+
+    // Faults removed: a new run clears every fail bit
+    faults.delete();
+    bist_with_faults("none", cfg, faults);
   endtask
 
   // Each reset alone and both together, in traffic, at the minimum lengths
@@ -805,6 +903,23 @@ module narita_psw_tb;
     axi_latency_max = 64;
     power_on();
 
+    // A flat frame one block high whose reference has one brighter 2x2 spot at full-resolution
+    // (10, 0). The spot is too faint for the quarter plane, so every block's coarse pair sits at
+    // the left edge, and the spot alone steers the half and full winners. One bit more in half
+    // source pixel (4, 0) moves both, which the first two blocks of each slice check in both
+    // halves of its source buffer.
+    cfg = make_config(8, 1, 24, 0);
+    write_config(cfg, 0);
+    scene = texture_scene(seed, 0, 0, 0);
+    scene.kind = SCENE_FLAT;
+    scene.flat_value = 100;
+    scene.spot_value = 101;
+    scene.spot_x0 = 10;
+    scene.spot_y0 = 0;
+    scene.spot_x1 = 12;
+    scene.spot_y1 = 2;
+    run_frame(cfg, scene);
+
     // A reference that repeats every 256 pixels matches the source 128 pixels to either side
     cfg = make_config(20, 2, 17, 0);
     write_config(cfg, 0);
@@ -869,6 +984,7 @@ module narita_psw_tb;
     case (test_name)
       "workload": limit_ns = 4_000_000;
       "handshake": limit_ns = 3_000_000;
+      "bist_fault": limit_ns = 6_000_000;
       default: limit_ns = 1_500_000;
     endcase
     fork
@@ -890,6 +1006,7 @@ module narita_psw_tb;
       "edges": test_edges();
       "search": test_search();
       "test_mode": test_test_mode();
+      "bist_fault": test_bist_fault();
       default: report_error($sformatf("unknown test %s", test_name));
     endcase
 

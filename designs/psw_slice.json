@@ -78,7 +78,8 @@
       "+test=backpressure",
       "+test=edges",
       "+test=search",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=bist_fault"
     ],
     "timescale": "1ns/1ps"
   },

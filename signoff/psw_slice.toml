@@ -116,13 +116,16 @@ load_ff = 20
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/sram_models/psw_sram_model.sv", "tb/sram_models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/sram_models/psw_sram_model.sv", "tb/sram_models/RM_IHPSG13_1P_64x64_c2_bm_bist.sv"]
 
 # The slice is tested in place by the top's bench, whose band needs this macro's model.
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/sram_models/psw_sram_model.sv", "tb/sram_models/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 [[allow]]
 what = "unread_input"

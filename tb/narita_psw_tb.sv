@@ -505,8 +505,8 @@ module narita_psw_tb;
     return (macro % 4 == 3) ? 64 : 256;
   endfunction
 
-  // BIST with injected SRAM faults: single faults of each macro kind, bridges that only one
-  // background shows, every macro at once under each such bridge, then a clean run
+  // BIST with injected SRAM faults: single faults of each macro kind, faults that only one
+  // background shows, every macro at once under each of them, then a clean run
   task automatic test_bist_fault();
     psw_config_t cfg;
     psw_sram_fault_t faults[$];
@@ -527,27 +527,32 @@ module narita_psw_tb;
     bist_with_faults("slice 3 source last word", cfg, '{sram_fault(19, 63, 5, FAULT_STUCK_AT_1, 0)});
     bist_with_faults("slice 0 source, 0x33 only", cfg, '{sram_fault(7, 10, 48, FAULT_BRIDGE, 50)});
     bist_with_faults("slice 2 source", cfg, '{sram_fault(15, 31, 30, FAULT_STUCK_AT_0, 0)});
+    bist_with_faults("slice 1 half bank, 0x00 only", cfg, '{sram_fault(10, 128, 28, FAULT_NEIGHBOURHOOD, 0)});
 
-    // Bit pairs that differ under exactly one background: 0x55, then 0x33, then 0x0F
+    // Bit pairs that differ under exactly one background: 0x55, then 0x33, then 0x0F. The
+    // thirteenth set is the neighbourhood fault, which only the 0x00 background shows.
     bridge_pairs = '{'{0, 1}, '{2, 3}, '{4, 5}, '{6, 7}, '{0, 2}, '{1, 3}, '{4, 6}, '{5, 7},
                      '{0, 4}, '{1, 5}, '{2, 6}, '{3, 7}};
-    for (int p = 0; p < 12; p++) begin
+    for (int p = 0; p < 13; p++) begin
       faults.delete();
       for (int m = 0; m < MACROS; m++) begin
         int pair;
         int byte_index;
         int address;
-        pair = (p + m) % 12;
+        pair = (p + m) % 13;
         byte_index = (p + 3 * m) % 8;
         case ((p + m) % 4)
           0: address = 0;
           1: address = macro_words(m) - 1;
           default: address = random_range(1, macro_words(m) - 2);
         endcase
-        faults.push_back(sram_fault(m, address, 8 * byte_index + bridge_pairs[pair][1], FAULT_BRIDGE,
-                                    8 * byte_index + bridge_pairs[pair][0]));
+        if (pair == 12)
+          faults.push_back(sram_fault(m, address, 8 * byte_index + 4, FAULT_NEIGHBOURHOOD, 0));
+        else
+          faults.push_back(sram_fault(m, address, 8 * byte_index + bridge_pairs[pair][1], FAULT_BRIDGE,
+                                      8 * byte_index + bridge_pairs[pair][0]));
       end
-      bist_with_faults($sformatf("every macro, bridge set %0d", p), cfg, faults);
+      bist_with_faults($sformatf("every macro, fault set %0d", p), cfg, faults);
     end
 
     // Faults removed: a new run clears every fail bit

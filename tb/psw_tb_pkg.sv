@@ -54,6 +54,67 @@ package psw_tb_pkg;
   int axi_peak_outstanding = 0;
   longint axi_first_read[int];
 
+  // Core cycle of the last core reset assertion
+  longint core_reset_cycle = 0;
+
+  // SRAM faults, applied by the macro models while sram_faults_on is set. A fault names the macro
+  // by its fail-bit number: 0..3 band macros, 4+4s+k slice s (k = 0, 1 full banks, 2 half bank,
+  // 3 source buffer). A bridge makes bit_index read the stored value of partner. A neighbourhood
+  // fault makes bit_index read 0 while it and both bits beside it store 1.
+  typedef enum int {
+    FAULT_STUCK_AT_0,
+    FAULT_STUCK_AT_1,
+    FAULT_BRIDGE,
+    FAULT_NEIGHBOURHOOD
+  } psw_fault_kind_t;
+
+  typedef struct {
+    int macro;
+    int address;
+    int bit_index;
+    psw_fault_kind_t kind;
+    int partner;
+  } psw_sram_fault_t;
+
+  localparam int MACROS = 20;
+
+  bit sram_faults_on = 0;
+  psw_sram_fault_t sram_faults[$];
+  int sram_fault_reads[MACROS] = '{default: 0};
+  int sram_models[MACROS] = '{default: 0};
+
+  // Fail-bit number of a macro model from its instance path, or -1
+  function automatic int text_end(string text, string key);
+    for (int i = 0; i + key.len() <= text.len(); i++)
+      if (text.substr(i, i + key.len() - 1) == key)
+        return i + key.len();
+    return -1;
+  endfunction
+
+  function automatic int digit_after(string text, string key);
+    int position;
+    position = text_end(text, key);
+    if (position < 0 || position >= text.len() || text[position] < "0" || text[position] > "9")
+      return -1;
+    return text[position] - "0";
+  endfunction
+
+  function automatic int macro_number(string path);
+    int slice;
+    int bank;
+    if (digit_after(path, "g_macro[") >= 0)
+      return digit_after(path, "g_macro[");
+    slice = digit_after(path, "u_slice");
+    if (slice < 0 || slice > 3)
+      return -1;
+    if (text_end(path, "u_source") >= 0)
+      return 4 + 4 * slice + 3;
+    bank = digit_after(path, "g_bank[");
+    if (bank < 0 || bank > 2)
+      return -1;
+    return 4 + 4 * slice + bank;
+  endfunction
+
   function automatic void report_error(string text);
     error_count++;
     $error("%s", text);
@@ -104,6 +165,11 @@ package psw_tb_pkg;
     int flat_y0;
     int flat_x1;
     int flat_y1;
+    int spot_value;
+    int spot_x0;
+    int spot_y0;
+    int spot_x1;
+    int spot_y1;
     int width;
     int height;
   } psw_scene_t;
@@ -165,6 +231,8 @@ package psw_tb_pkg;
   endfunction
 
   function automatic byte unsigned ref_pixel(psw_scene_t scene, int x, int y);
+    if (x >= scene.spot_x0 && x < scene.spot_x1 && y >= scene.spot_y0 && y < scene.spot_y1)
+      return byte'(scene.spot_value);
     if (scene.kind == SCENE_FLAT || in_flat_box(scene, x, y))
       return byte'(scene.flat_value);
     if (scene.kind == SCENE_PERIODIC)
@@ -203,6 +271,11 @@ package psw_tb_pkg;
     scene.flat_y0 = 0;
     scene.flat_x1 = 0;
     scene.flat_y1 = 0;
+    scene.spot_value = 0;
+    scene.spot_x0 = 0;
+    scene.spot_y0 = 0;
+    scene.spot_x1 = 0;
+    scene.spot_y1 = 0;
     scene.width = 0;
     scene.height = 0;
     return scene;

@@ -1,0 +1,102 @@
+// Single-port SRAM array behind the BIST multiplexer of the kit's macros
+module psw_sram_model #(
+  parameter int ADDR_W = 9
+) (
+  input  logic              A_CLK,
+  input  logic              A_MEN,
+  input  logic              A_WEN,
+  input  logic              A_REN,
+  input  logic [ADDR_W-1:0] A_ADDR,
+  input  logic [63:0]       A_DIN,
+  input  logic [63:0]       A_BM,
+  input  logic              A_DLY,
+  output logic [63:0]       A_DOUT,
+  input  logic              A_BIST_CLK,
+  input  logic              A_BIST_EN,
+  input  logic              A_BIST_MEN,
+  input  logic              A_BIST_WEN,
+  input  logic              A_BIST_REN,
+  input  logic [ADDR_W-1:0] A_BIST_ADDR,
+  input  logic [63:0]       A_BIST_DIN,
+  input  logic [63:0]       A_BIST_BM
+);
+
+  localparam int WORDS = 1 << ADDR_W;
+
+  logic [63:0] words [WORDS];
+  int macro_number;
+
+  initial begin
+    macro_number = psw_tb_pkg::macro_number($sformatf("%m"));
+    if (macro_number < 0)
+      $error("SRAM model: no fail-bit number for instance %m");
+    else
+      psw_tb_pkg::sram_models[macro_number]++;
+  end
+
+  // Port selected by A_BIST_EN
+  wire              clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
+  wire              enable = A_BIST_EN ? A_BIST_MEN : A_MEN;
+  wire              write = A_BIST_EN ? A_BIST_WEN : A_WEN;
+  wire              read = A_BIST_EN ? A_BIST_REN : A_REN;
+  wire [ADDR_W-1:0] address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+  wire [63:0]       data = A_BIST_EN ? A_BIST_DIN : A_DIN;
+  wire [63:0]       mask = A_BIST_EN ? A_BIST_BM : A_BM;
+
+  // Injected faults change what a read returns, never what is stored
+  function automatic logic [63:0] faulty_read(logic [63:0] word, int unsigned index);
+    logic [63:0] value;
+    value = word;
+    foreach (psw_tb_pkg::sram_faults[i]) begin
+      psw_tb_pkg::psw_sram_fault_t fault;
+      fault = psw_tb_pkg::sram_faults[i];
+      if (psw_tb_pkg::sram_faults_on && fault.macro == macro_number && fault.address == int'(index)) begin
+        case (fault.kind)
+          psw_tb_pkg::FAULT_STUCK_AT_0: value[fault.bit_index] = 1'b0;
+          psw_tb_pkg::FAULT_STUCK_AT_1: value[fault.bit_index] = 1'b1;
+          psw_tb_pkg::FAULT_NEIGHBOURHOOD: value[fault.bit_index] = !(&word[fault.bit_index-1 +: 3]) && word[fault.bit_index];
+          default: value[fault.bit_index] = word[fault.partner];
+        endcase
+      end
+    end
+    if (value !== word)
+      psw_tb_pkg::sram_fault_reads[macro_number]++;
+    return value;
+  endfunction
+
+  // Read, write and write-through
+  always @(posedge clock) begin
+    logic [63:0] merged;
+    if (enable && write) begin
+      merged = (words[address] & ~mask) | (data & mask);
+      words[address] <= merged;
+      if (read)
+        A_DOUT <= merged;
+    end else if (enable && read) begin
+      A_DOUT <= faulty_read(words[address], address);
+    end
+  end
+
+  // No access in the cycle before and after A_BIST_EN changes. A core reset
+  // clears the collars' pins at once, so the first cycles after it are skipped.
+  logic bist_en_before = 1'b0;
+  logic access_before = 1'b0;
+  logic switch_before = 1'b0;
+
+  always @(posedge A_CLK) begin
+    logic access_now;
+    logic switch_now;
+    access_now = A_MEN || A_BIST_MEN;
+    switch_now = A_BIST_EN !== bist_en_before;
+    if (psw_tb_pkg::port_checks_on && psw_tb_pkg::core_cycle > psw_tb_pkg::core_reset_cycle + 2) begin
+      if (switch_now && (access_now || access_before))
+        $error("SRAM model %m: access next to an A_BIST_EN change");
+      else if (switch_before && access_now)
+        $error("SRAM model %m: access in the cycle after an A_BIST_EN change");
+    end
+    bist_en_before = A_BIST_EN;
+    access_before = access_now;
+    switch_before = switch_now;
+  end
+
+endmodule

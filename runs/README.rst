@@ -53,4 +53,6 @@ Record                           Decision
 ``flow_checks.rst``              the CI flow checks, each shown failing on a faulty input
 ``dr8_band_to_array.rst``        placed timing from the band to the coarse array
 ``dr10_slice_congestion.rst``    global-route congestion and corridor use of the placed slice
+``bench_and_mutants.rst``        testbench figures, mutants and coverage at both levels
+``bist_enable_rule.rst``         the macros' enable rule as an assertion, shown failing once
 ================================ ==================================================================

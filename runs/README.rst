@@ -26,6 +26,8 @@ R7   narita_psw  4392.96 x 2196.48  detail place  +0.97     0.00      -0.63     
 R8   narita_psw  4392.96 x 2196.48  detail place  +1.09     0.00      -0.64      0         n/a  1,509,969   51.6%
 R9   psw_slice   1070.88 x 1515.78  detail place  +1.74     0.00      -0.54      0         n/a  844,854     52.0%
 R9   narita_psw  4392.96 x 2196.48  detail place  +0.21     0.00      -0.63      0         n/a  1,509,775   51.6%
+R10  psw_slice   1070.88 x 1515.78  detail place  +1.74     0.00      -0.54      0         n/a  844,854     52.0%
+R10  narita_psw  4392.96 x 2196.48  detail place  +0.24     0.00      -0.68      0         n/a  n/a         51.7%
 ===  ==========  =================  ============  ========  ========  =========  ========  ===  ==========  ===========
 
 R1 is the first placement of both levels, at 128 absolute-difference units and the outline of the
@@ -38,8 +40,10 @@ stage, because the CI floorplan check found 264 repair buffers of R6's slice ins
 keep-outs there (the detailed placement stage had always removed them). R8 repeats R7 after a
 comment change in the slice constraints. The slice came out the same, but the top placed
 differently and exceeded four slice budgets, which the flow now reports as a failure. R9, the
-present flow, holds the top's boundary paths to the slice budgets while the top is placed and
-repaired (see ``slice_budgets.rst``).
+flow, holds the top's boundary paths to the slice budgets while the top is placed and
+repaired (see ``slice_budgets.rst``). R10 is the same flow on the RTL with the enable-rule
+assertion and the rewritten quarter-pixel write, from a clean checkout (``make slice top
+floorplan-check``). The top's area report of that run counts the slice blocks too, so its area column is left empty.
 
 The records below explain the runs that decided something.
 

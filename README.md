@@ -1,0 +1,73 @@
+# Narita-PSW
+
+Narita-PSW is the pyramid motion-search window manager of a 1080p30 video encoder, built in IHP
+SG13G2 for 115 MHz. For every 16x16 source block it runs a coarse search of plus or minus 128 by 48
+pixels on a quarter-resolution band held on chip, then hands the two best candidates to one of four
+identical slices, which refine them at half and at full resolution in windows fetched over AXI4.
+The design is a top level, `narita_psw`, with four placements (`u_slice0` to `u_slice3`) of one
+hardened slice, `psw_slice`, and 20 SRAM macros, with memory BIST and scan.
+
+![Placed top level](doc/images/placement_picture_narita_psw.png)
+
+The picture shows the placed top: the four band macros along the
+north, the band's cells below them, and the four slice placements along the south. It is drawn by
+`scripts/placement_picture` from the placed DEF.
+
+## State
+
+The design is **not signed off**. Both levels are placed at 8.70 ns at full size, the testbench
+passes at both levels, and the layout has reached detailed placement in the flow that `make`
+rebuilds. No whole `signoff run` of this commit's layout has been recorded yet (clock trees,
+routing and GDS are the next step), so every check beyond `lock`, `design`, `bench`, `mutants`,
+`coverage` and the early constraint checks is open. The figures below come from commit COMMIT and
+the runs named in each row.
+
+| Target (specification) | Measured | Run |
+|---|---|---|
+| Core clock 8.70 ns, func and bist, slow corner (1.08 V, 125 C) | placed worst setup slack +1.74 ns (slice), +0.24 ns (top), ideal clocks, 5% OCV, 250 ps uncertainty, TNS 0 | `make slice top` |
+| Hold at the fast corner | not repaired before the clock tree (-0.54 ns slice, -0.68 ns top at placement) | open |
+| Throughput, one block per 460 cycles | 221.5 cycles per block, at 64-cycle AXI latency | bench run `workload` |
+| Slice chain, 1,840 cycles per block | 888.7 cycles | bench run `workload` |
+| BIST under 50,000 cycles, pass/fail per macro over the ring | 20,489 cycles, 20 of 20 pass bits read | bench run `bist` |
+| Utilization 52% at both levels | 52.0% (slice), 51.7% (top band) | `make floorplan-check` |
+| Outline twice as wide as tall, one slice outline placed four times | die 4,392.96 x 2,196.48 um, slice 1,070.88 x 1,515.78 um | `runs/outline_resize.rst` |
+| Channels between slices at most 30 um | 29.76 um | `make floorplan-check` |
+| Pin edges and layers | every pin on its edge, slice signals up to Metal5, grid on Metal5 and TopMetal1, top signals up to TopMetal1 with TopMetal2 in its grid | `make floorplan-check` |
+| Scan: 16 boundary chains within 10% | 1,747 to 1,748 flops each (110 top flops ahead of each slice chain) | `make floorplan-check` |
+| Static IR drop 3% (1.5% per level) | not measured | open |
+| Flat timing across both levels in every mode | not run | open |
+| Size, about 16,000 cells a slice and 15,000 in the top | 22,486 a slice at `AD_UNITS` = 96, 44,176 in the top; flops 4,913 and 8,311 (first synthesis: 22,312 and 44,286) | synthesis, `runs/cell_counts.rst` |
+| Sign-off, SIGNOFF PASS at both levels | not run on this layout. `lock`, `design`, `bench` and `mutants` pass at the top; the slice's full mutant draw is open (24 of 30, bar 26) | `make test`, `signoff/pending` |
+
+`AD_UNITS` is 96, the value in the accepted range of 96 to 192 that brings a slice nearest its
+estimate (`runs/cell_counts.rst`). The top's own logic is about three times its estimate, most of
+it the coarse search's 128 absolute-difference units.
+
+
+## Documents
+
+- `doc/specification.rst`: the specification, with the algorithm, pipeline, memories, window
+  protocol, register ring, resets, BIST, scan and floorplan.
+- `doc/interface.rst`: ports and ring registers of both levels, and what happens where requests
+  meet.
+- `doc/integration.rst`: notes for chip integration and the test team.
+- `doc/design_review.rst`: the review findings and the tests or runs that cover them.
+- `runs/README.rst`: the table of layout runs and the records of the runs that decided something.
+
+## Building and testing
+
+The project needs the machine's EDA tools (synthesis, layout, simulation and equivalence, named
+with their versions in `tools/README.rst`), Verilator, Yosys, KLayout, the IHP SG13G2 PDK under
+`$PDK_ROOT`, and the sign-off command `signoff`, which is the project's sign-off: only its
+SIGNOFF PASS counts as signed off.
+
+| command | what it does |
+|---|---|
+| `make test` | the test command of CI: `signoff run --only lock,design,bench,mutants` at both levels, then `make ci-flow` |
+| `make ci-flow` | synthesis of both levels, the slice through global placement with the flow checks, equivalence of that netlist with the RTL, `signoff run --early` on both levels, and the floorplan and scan check |
+| `make slice top` | both levels through detailed placement, with the slice's views for the top |
+| `make model` | the Murphi models of the window fetch protocol (needs Debian's `rumur`) |
+| `make pictures` | the placement pictures in `doc/images/` |
+
+`build/` holds every result and is not committed. `make` redoes a stage when the content of its
+inputs changes.

@@ -59,4 +59,5 @@ Record                           Decision
 ``dr10_slice_congestion.rst``    global-route congestion and corridor use of the placed slice
 ``bench_and_mutants.rst``        testbench figures, mutants and coverage at both levels
 ``bist_enable_rule.rst``         the macros' enable rule as an assertion, shown failing once
+``signoff_excerpts.rst``         the sign-off command's lines from CI's test command
 ================================ ==================================================================

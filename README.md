@@ -18,9 +18,9 @@ north, the band's cells below them, and the four slice placements along the sout
 The design is **not signed off**. Both levels are placed at 8.70 ns at full size, the testbench
 passes at both levels, and the layout has reached detailed placement in the flow that `make`
 rebuilds. No whole `signoff run` of this commit's layout has been recorded yet (clock trees,
-routing and GDS are the next step), so every check beyond `lock`, `design`, `bench`, `mutants`,
-`coverage` and the early constraint checks is open. The figures below come from commit COMMIT and
-the runs named in each row.
+routing and GDS are the next step), so every check beyond `lock`, `design`, `bench`, `mutants` and
+the early constraint checks is open. The figures below come from commit bb9dbee, built from a clean
+checkout, and the runs named in each row.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
@@ -52,7 +52,8 @@ it the coarse search's 128 absolute-difference units.
   meet.
 - `doc/integration.rst`: notes for chip integration and the test team.
 - `doc/design_review.rst`: the review findings and the tests or runs that cover them.
-- `runs/README.rst`: the table of layout runs and the records of the runs that decided something.
+- `runs/README.rst`: the table of layout runs and the records of the runs that decided something,
+  with the sign-off command's lines from CI in `runs/signoff_excerpts.rst`.
 
 ## Building and testing
 

@@ -13,3 +13,6 @@ LAYOUT     = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 
 # equivalence of a placed netlist with the RTL
 EQUIVALENT_RTL = tools/equivalence.sh
+
+# every testbench run of a design description in the four-state simulator
+SIMULATE_BENCH = tools/simulate_bench.sh

@@ -185,3 +185,8 @@ model:
 # The test command of CI
 test: bench ci-flow
 	@echo "test: every step passed"
+
+# The testbench in the four-state simulator, next to the sign-off command's Verilator runs
+.PHONY: bench-sim
+bench-sim:
+	$(SIMULATE_BENCH) designs/narita_psw.json build/bench-sim

@@ -67,6 +67,7 @@ SIGNOFF PASS counts as signed off.
 | `make test` | the test command of CI: `signoff run --only lock,design,bench,mutants` at both levels, then `make ci-flow` |
 | `make ci-flow` | synthesis of both levels, the slice through global placement with the flow checks, equivalence of that netlist with the RTL, `signoff run --early` on both levels, and the floorplan and scan check |
 | `make slice top` | both levels through detailed placement, with the slice's views for the top |
+| `make bench-sim` | every testbench run in the four-state simulator (all ten pass in about 9 s) |
 | `make model` | the Murphi models of the window fetch protocol (needs Debian's `rumur`) |
 | `make pictures` | the placement pictures in `doc/images/` |
 

@@ -190,3 +190,10 @@ test: bench ci-flow
 .PHONY: bench-sim
 bench-sim:
 	$(SIMULATE_BENCH) designs/narita_psw.json build/bench-sim
+
+# Clock tree, routing, ECO, GDS, hand-off views and the whole sign-off runs
+include flow/backend.mk
+
+# Every level from a clean checkout to GDS, then the sign-off command on each
+.PHONY: signoff
+signoff: signoff-top

@@ -2,9 +2,13 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set modes   {func bist shift}
-set corners {slow fast typ}
 set cell_corner  {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C}
 set macro_corner {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C}
+
+# Cells that repair must not use: clock gates, probes, fill, decap and antenna cells, and the
+# tristate drivers
+set repair_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_decap* sg13g2_fill*
+    sg13g2_antennanp sg13g2_ebufn* sg13g2_einvn*}
 
 # Options of the layout tool that OpenROAD lacks, by step; empty without the hook file
 set tool_options {}
@@ -32,10 +36,11 @@ proc corner_libraries {corner} {
     return $files
 }
 
-# Scenes: each mode at the slow corner for setup and at the fast corner for hold. The typical
-# corner is read only for the clock slew check.
-proc load_scenes {name {scene_corners {slow fast}}} {
+# Scenes: each mode at the slow corner for setup and at the fast corner for hold. Once the tree
+# stands, clocks are propagated and the port budgets count from their mean arrival.
+proc load_scenes {name {tree_built 1}} {
     global platform macros blocks stage_dir root_dir level modes
+    set scene_corners {slow fast}
     read_lef $platform/lef/sg13g2_tech.lef
     read_lef $platform/lef/sg13g2_stdcell.lef
     foreach macro $macros {
@@ -50,6 +55,7 @@ proc load_scenes {name {scene_corners {slow fast}}} {
         }
     }
     read_db $stage_dir/$name.odb
+    set ::clock_tree_built $tree_built
     foreach mode $modes {
         read_sdc -mode $mode $root_dir/constraints/${level}_$mode.sdc
     }
@@ -57,9 +63,14 @@ proc load_scenes {name {scene_corners {slow fast}}} {
         foreach corner $scene_corners {
             define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
         }
+        if {$tree_built} {
+            set_mode $mode
+            set_propagated_clock [all_clocks]
+        }
     }
     set_mode func
     source $platform/setRC.tcl
+    set_dont_use $::repair_dont_use
 }
 
 # Port budgets count from the mean clock arrival, so the constraints are read again once the
@@ -69,6 +80,8 @@ proc reread_constraints {} {
     set ::clock_tree_built 1
     foreach mode $modes {
         read_sdc -mode $mode $root_dir/constraints/${level}_$mode.sdc
+        set_mode $mode
+        set_propagated_clock [all_clocks]
     }
     set_mode func
 }
@@ -86,4 +99,108 @@ proc report_scenes {name} {
     report_checks -path_delay min -group_path_count 20 -format end > $report.hold_ends.txt
     report_checks -path_delay min -group_path_count 5 -digits 3 > $report.hold_paths.txt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.limits.txt
+}
+
+# Clock arrival at the registers and at each macro's clock pin, by scene, against the registers'
+# mean: the designed SRAM skew shows as the macros' offset.
+proc report_clock_arrivals {name} {
+    global stage_dir
+    set channel [open $stage_dir/reports/$name.arrivals.txt w]
+    puts $channel [format "%-12s %-44s %8s %8s %8s %8s" scene sinks count min mean max]
+    set_mode func
+    set clock [lindex [all_clocks] 0]
+    dict for {scene pins} [::clock_arrival::sinks [get_name $clock]] {
+        set registers {}
+        set macro_pins {}
+        dict for {pin time} $pins {
+            if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend macro_pins [get_full_name $pin] $time
+            } else {
+                lappend registers $time
+            }
+        }
+        set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+        puts $channel [format "%-12s %-44s %8d %8.3f %8.3f %8.3f" $scene registers [llength $registers] \
+            [tcl::mathfunc::min {*}$registers] $mean [tcl::mathfunc::max {*}$registers]]
+        foreach {pin time} $macro_pins {
+            puts $channel [format "%-12s %-44s %8s %8s %8.3f %8s" $scene $pin "" offset [expr {$time - $mean}] ""]
+        }
+        # A block's own tree follows its clock pin: the block's registers see that arrival plus
+        # the insertion delay of its timing view.
+        foreach block $::blocks {
+            foreach inst [instances_of $block] {
+                set pin [get_pins [$inst getName]/[get_name $clock]]
+                with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+                if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                    puts $channel [format "%-12s %-44s %8s %8s %8.3f %8s" $scene [get_full_name $pin] "" pin \
+                        [expr {($early + $late) / 2}] ""]
+                }
+            }
+        }
+    }
+    close $channel
+}
+
+# Ports that meet logic with no buffer between. Every such port that switches gets a buffer of
+# its own, and so does scan enable, which is constant in the functional mode that repair sees.
+# Hold repair may turn a port buffer into a delay cell, which still counts.
+proc is_buffer {master} {
+    return [expr {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]}]
+}
+
+proc bare_ports {} {
+    set bare {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$bterm getIoType] eq "INPUT"} {
+            if {[get_property [get_ports [$bterm getName]] is_clock]} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                set master [[$iterm getInst] getMaster]
+                if {![$master isBlock] && [$master getType] ne "CORE_ANTENNACELL" && ![is_buffer $master]} {
+                    lappend bare $bterm
+                    break
+                }
+            }
+        } elseif {[$bterm getIoType] eq "OUTPUT"} {
+            set driver {}
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [[$iterm getInst] getMaster]
+                }
+            }
+            if {$driver ne {} && ![$driver isBlock] && ![is_buffer $driver]} {
+                lappend bare $bterm
+            }
+        }
+    }
+    return $bare
+}
+
+proc buffer_bare_ports {} {
+    set count 0
+    foreach bterm [bare_ports] {
+        set name [$bterm getName]
+        insert_buffer -net [[$bterm getNet] getName] -buffer_cell sg13g2_buf_4 \
+            -buffer_name ${name}_port_buffer -net_name ${name}_port
+        incr count
+    }
+    return $count
+}
+
+# Slew, capacitance and fanout violations. The SRAM outputs are left out, because their Liberty
+# gives the capacitance limit in farads, which the layout tool reads as no load at all.
+proc limit_violations {} {
+    with_output_to_variable text {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+    set count 0
+    foreach line [split $text \n] {
+        if {[string match *VIOLATED* $line] && ![string match *u_macro/A_DOUT* $line]} {
+            incr count
+        }
+    }
+    return $count
 }

@@ -1,0 +1,49 @@
+# ECO on the routed database: timing and limits on extracted parasitics, repaired in place
+source [file join [file dirname [info script]] backend_common.tcl]
+load_scenes 9_route
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set rules $platform/rcx_patterns.rules
+
+proc extract_and_read {name} {
+    global stage_dir rules
+    extract_parasitics -ext_model_file $rules
+    write_spef $stage_dir/$name.spef
+    read_spef $stage_dir/$name.spef
+}
+
+proc misses {} {
+    return [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0
+        || [limit_violations] > 0 || [llength [bare_ports]] > 0}]
+}
+
+extract_and_read 10_eco.before
+report_scenes 10_eco.before
+
+# Repair rounds
+# Each round repairs on the extracted wires, legalizes the placement and routes again the nets
+# that the round touched.
+set round 0
+while {[misses] && $round < 3} {
+    incr round
+    puts "eco round $round: setup [format %.3f [worst_slack -max]], hold [format %.3f [worst_slack -min]],\
+        limits [limit_violations], unbuffered ports [llength [bare_ports]]"
+    global_route -start_incremental
+    buffer_bare_ports
+    repair_design -cap_margin 15 -slew_margin 15
+    repair_timing -setup -setup_margin 0.02 -skip_buffer_removal
+    repair_timing -hold -hold_margin 0.03
+    detailed_placement
+    global_connect
+    global_route -end_incremental
+    detailed_route -output_drc $stage_dir/reports/10_eco.drc.rpt -droute_end_iter 64 -verbose 1
+    if {[check_antennas] > 0} {
+        repair_antennas sg13g2_antennanp -ratio_margin 20
+        detailed_route -output_drc $stage_dir/reports/10_eco.drc.rpt -droute_end_iter 64 -verbose 1
+    }
+    extract_and_read 10_eco.round$round
+}
+puts "eco: $round rounds"
+
+check_antennas -report_file $stage_dir/reports/10_eco.antenna.txt
+report_scenes 10_eco
+save_stage 10_eco

@@ -12,8 +12,16 @@ module narita_psw_tb;
 
   logic core_clk = 0;
   logic ring_clk = 0;
-  logic core_rst_n = 0;
-  logic ring_rst_n = 0;
+  logic core_rst_n = 1;
+  logic ring_rst_n = 1;
+
+  // Power-on reset edge before the first clock edge, so that every asynchronous reset acts on a
+  // random start state before any register or assertion samples it
+  initial begin
+    #1ns;
+    core_rst_n = 0;
+    ring_rst_n = 0;
+  end
 
   logic        m_axi_arvalid;
   logic        m_axi_arready;

@@ -200,17 +200,18 @@ What is not yet done
 
 These items are open at the time of writing:
 
-* No run has reached detailed routing, so sign-off and flat timing with extracted parasitics have
-  not run at either level. The figures marked "to be measured" in the specification will come from
-  those runs.
-* The clock trees are not built. The early clock at the 20 SRAMs, the count of hold delay cells at the macro inputs and the IR drop of each level therefore
-  remain to be measured.
+* Both levels are routed to GDS with clock trees, and the slice's routed views are written, but no
+  whole sign-off run has passed yet, and flat timing across both levels with extracted parasitics
+  has not run. The figures marked "to be measured" in the specification will come from those runs.
+* The clock trees clock the 20 SRAMs about 0.6 ns before their registers. The top's tree is not yet
+  balanced against the slices' insertion delay, which costs about 1,180 hold buffers at the top.
+* The top's IR drop has not been measured with its real feed points at the west and east ends.
 * The slice's port budgets come from placed runs with ideal clocks at both levels. They must be
-  measured again once both levels have a clock tree.
+  measured again with both clock trees.
 * The top has 44,286 cells at its first synthesis, within the size check's bound of 45,000 but about
   three times the estimate of 15,000.
-* All eight tests of the testbench pass in our Verilator run on the RTL. A netlist simulation of the
-  BIST run on all 20 macros is not yet recorded, and no assertion yet checks the rule on the macros'
-  enables around ``A_BIST_EN``.
+* All ten runs of the testbench pass on the RTL, in Verilator and in the four-state simulator, and
+  the slice's gate-level simulation of every run (synthesized and routed netlists) passes. The top's
+  gate-level simulation with the routed slices is not yet recorded.
 * Read errors on AXI4 are not reported, because the block has no ``m_axi_rresp`` input.
 * No scan patterns are delivered. The test team generates them from the stitched netlists.

@@ -28,6 +28,8 @@ R9   psw_slice   1070.88 x 1515.78  detail place  +1.74     0.00      -0.54     
 R9   narita_psw  4392.96 x 2196.48  detail place  +0.21     0.00      -0.63      0         n/a  1,509,775   51.6%
 R10  psw_slice   1070.88 x 1515.78  detail place  +1.74     0.00      -0.54      0         n/a  844,854     52.0%
 R10  narita_psw  4392.96 x 2196.48  detail place  +0.24     0.00      -0.68      0         n/a  n/a         51.7%
+R11  psw_slice   1070.88 x 1515.78  routed, GDS   +1.67     0.00      +0.05      0         0    877,508     n/a
+R11  narita_psw  4392.96 x 2196.48  routed, GDS   +0.20     0.00      +0.08      0         0    n/a         n/a
 ===  ==========  =================  ============  ========  ========  =========  ========  ===  ==========  ===========
 
 R1 is the first placement of both levels, at 128 absolute-difference units and the outline of the
@@ -44,6 +46,11 @@ flow, holds the top's boundary paths to the slice budgets while the top is place
 repaired (see ``slice_budgets.rst``). R10 is the same flow on the RTL with the enable-rule
 assertion and the rewritten quarter-pixel write, from a clean checkout (``make slice top
 floorplan-check``). The top's area report of that run counts the slice blocks too, so its area column is left empty.
+R11 is the first routed build in the project's build folder (``make handoff``, see
+``first_route.rst``), with clock trees, hold repair and extracted parasitics. Its slacks are the
+layout tool's own. The global router left no edge without free tracks, and the detailed router
+ended with no violation. Utilization after the tree and repair was not measured against the
+specification's definition.
 
 The records below explain the runs that decided something.
 
@@ -60,4 +67,5 @@ Record                           Decision
 ``bench_and_mutants.rst``        testbench figures, mutants and coverage at both levels
 ``bist_enable_rule.rst``         the macros' enable rule as an assertion, shown failing once
 ``signoff_excerpts.rst``         the sign-off command's lines from CI's test command
+``first_route.rst``              the first clock trees, routing and GDS, and the first whole runs
 ================================ ==================================================================

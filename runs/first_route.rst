@@ -32,26 +32,33 @@ most of them on paths from the slices. That balance has not been tuned.
 Whole sign-off run of the slice
 -------------------------------
 
-A whole ``signoff run`` of the slice on the first (copied) build took 19 minutes and ended in
-SIGNOFF FAIL with 25 checks passed. Every layout, timing and deck check passed, among them drc (with
-the extra rule sets), lvs, antenna, ir and slack:
+A whole ``signoff run`` of the slice on the first (copied) build took 19 minutes and failed on items
+that came from the configuration, the bench or the RTL, not from the layout: the band macro's model
+for the in-place bench, the two unread padding bits of ``cand_data``, gate simulation (the
+enable-rule assertion fired from random start states before the bench had applied reset) and
+mutants. Each was then fixed or listed: the configuration now carries the model and the padding
+bits, and the bench asserts both resets with an edge 1 ns after time zero.
+
+The whole run on the project's own build (layout of commit 41ded5f, bench of commit ad33211) then
+gave, in 15 minutes at six jobs:
 
 .. code-block:: text
 
-   setup slack +1.536 ns (func, slow), hold slack +0.045 ns (func, fast)
-   clock skew 0.143 ns, clock slew 59 ps, IR drop 0.036% (limit 1.5%)
-   drc_violations 0, logic_cells 21,638, mutants 66.7%, lines 98.28%, branches 98.38%
+   PASS  structure    7 of 7 items passed        PASS  crossings    6 of 6 items passed
+   PASS  equiv        6 of 6 items passed        PASS  rtl          6 of 6 items passed
+   PASS  placement    3 of 3 items passed        PASS  routing      6 of 6 items passed
+   PASS  slack       63 of 63 items passed       PASS  clocks      15 of 15 items passed
+   PASS  lvs         11 of 11 items passed       PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed        PASS  gatesim     20 of 20 items passed
+   OPEN  mutants      1 of 2 items passed        ERROR record       0 of 1 items passed
+   SIGNOFF FAIL psw_slice (not signed off): 28 passed; failed: record; open: mutants
 
-It failed on items that came from the configuration, the bench or the RTL, not from the layout:
+   setup slack +1.536 ns (func, slow), hold slack +0.045 ns (func, fast), port skew 0.083 ns
+   clock skew 0.143 ns, clock slew 59 ps, IR drop 0.036% (limit 1.5%), power 25.0 mW
+   drc_violations 0, logic_cells 21,638, lines 99.10%, branches 98.73%, mutants 80%
 
-* design: the band macro's model was missing for the in-place bench (since fixed in the
-  configuration),
-* structure: the two padding bits of ``cand_data`` were unread and not listed (since listed),
-* gatesim: the enable-rule assertion fired from random start states, before the bench had applied
-  reset. The bench now asserts both resets with an edge 1 ns after time zero, and
-  ``--only gatesim`` then passed 20 of 20 items (103 s),
-* mutants: 20 of 30 then, 24 of 30 with the BIST fault run (``bench_and_mutants.rst``),
-* record: no row in ``runs/signoff.csv`` yet.
+``record`` failed only because ``runs/signoff.csv`` had no row for the slice yet. The mutant item
+is the open one of ``bench_and_mutants.rst``.
 
 The whole top run on the copied build passed design, size, bench, coverage, slack (setup +0.498 ns,
 hold +0.055 ns, with the slice's views), electrical, clocks, lvs, routing, antenna, grid and ir, and

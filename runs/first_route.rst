@@ -57,8 +57,9 @@ gave, in 15 minutes at six jobs:
    clock skew 0.143 ns, clock slew 59 ps, IR drop 0.036% (limit 1.5%), power 25.0 mW
    drc_violations 0, logic_cells 21,638, lines 99.10%, branches 98.73%, mutants 80%
 
-``record`` failed only because ``runs/signoff.csv`` had no row for the slice yet. The mutant item
-is the open one of ``bench_and_mutants.rst``.
+``record`` failed only because ``runs/signoff.csv`` had no row for the slice yet. A second whole run
+with ``--record`` wrote that file (15 figures) and ended in ``SIGNOFF OPEN psw_slice (not signed
+off): 28 passed; open: mutants``. The mutant item is the open one of ``bench_and_mutants.rst``.
 
 The whole top run on the copied build passed design, size, bench, coverage, slack (setup +0.498 ns,
 hold +0.055 ns, with the slice's views), electrical, clocks, lvs, routing, antenna, grid and ir, and

@@ -40,7 +40,7 @@ committed files, and the runs named in each row.
 | Static IR drop 3% (1.5% per level) | 0.036% in the slice (whole sign-off run of its first routed build); the top's not yet with its real feed points | `runs/first_route.rst`, open |
 | Flat timing across both levels in every mode | not run | open |
 | Size, about 16,000 cells a slice and 15,000 in the top | 22,486 a slice at `AD_UNITS` = 96, 44,176 in the top; flops 4,913 and 8,311 (first synthesis: 22,312 and 44,286) | synthesis, `runs/cell_counts.rst` |
-| Sign-off, SIGNOFF PASS at both levels | slice: a whole run passes 28 checks, including slack, drc, lvs, ir and gatesim, with mutants open (24 of 30, bar 26) and record failing for want of a recorded row; top: not yet passed (misses in `runs/first_route.rst`) | `runs/first_route.rst`, `signoff/pending` |
+| Sign-off, SIGNOFF PASS at both levels | slice: SIGNOFF OPEN, a whole run passes 28 checks, including slack, drc, lvs, ir and gatesim, with only the pending mutant item open (24 of 30, bar 26), and its figures recorded in `runs/signoff.csv`; top: not yet passed (misses in `runs/first_route.rst`) | `runs/first_route.rst`, `signoff/pending` |
 
 `AD_UNITS` is 96, the value in the accepted range of 96 to 192 that brings a slice nearest its
 estimate (`runs/cell_counts.rst`). The top's own logic is about three times its estimate, most of

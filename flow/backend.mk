@@ -2,7 +2,7 @@
 
 include tools/backend.mk
 
-BACKEND_COMMON := flow/backend_common.tcl $(FLOW_COMMON) $(LAYOUT_HOOKS)
+BACKEND_COMMON := flow/backend_common.tcl scripts/scale_spef $(FLOW_COMMON) $(LAYOUT_HOOKS)
 KIT_GDS        := $(PLATFORM_DIR)/gds
 KIT_LEF        := $(PLATFORM_DIR)/lef
 EMPTY_CELLS    := RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
@@ -39,8 +39,8 @@ $(BUILD)/$(1)/final/$(1).def: $(BUILD)/$(1)/finish.hash
 $(BUILD)/$(1)/final/$(1).odb $(BUILD)/$(1)/final/$(1).v $(BUILD)/$(1)/final/$(1).spef: $(BUILD)/$(1)/final/$(1).def ;
 endef
 
-$(eval $(call backend_stages,psw_slice,$(SLICE_SDC),))
-$(eval $(call backend_stages,narita_psw,$(TOP_SDC) $(SLICE_SDC),$(SLICE_VIEWS)))
+$(eval $(call backend_stages,psw_slice,$(SLICE_SDC) flow/config_psw_slice.tcl,))
+$(eval $(call backend_stages,narita_psw,$(TOP_SDC) $(SLICE_SDC) flow/config_narita_psw.tcl,$(SLICE_VIEWS)))
 
 # Slice views for the top and for hand-off, one corner a session
 $(SLICE_FINAL)/psw_slice.lef: $(SLICE_FINAL)/psw_slice.def flow/views_routed.tcl $(BACKEND_COMMON) $(SLICE_SDC)

@@ -63,14 +63,41 @@ proc load_scenes {name {tree_built 1}} {
         foreach corner $scene_corners {
             define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
         }
+        set_mode $mode
+        limit_slew
         if {$tree_built} {
-            set_mode $mode
             set_propagated_clock [all_clocks]
         }
     }
     set_mode func
     source $platform/setRC.tcl
     set_dont_use $::repair_dont_use
+}
+
+# Extracted parasitics, scaled for each corner
+# The extraction rules are nominal. Setup is judged with the capacitance times 1.12 and hold with
+# it times 0.88, as in sign-off timing, so repair and reports see the same wire loads.
+set rc_scale {slow 1.12 fast 0.88 typ 1.00}
+
+proc corner_spef {spef corner} {
+    return [file rootname $spef].$corner.spef
+}
+
+proc scale_spef {spef corners} {
+    global root_dir rc_scale
+    foreach corner $corners {
+        exec $root_dir/scripts/scale_spef [dict get $rc_scale $corner] $spef [corner_spef $spef $corner]
+    }
+}
+
+proc read_extracted {spef} {
+    global modes
+    scale_spef $spef {slow fast}
+    foreach mode $modes {
+        foreach corner {slow fast} {
+            read_spef -corner ${mode}_$corner [corner_spef $spef $corner]
+        }
+    }
 }
 
 # Port budgets count from the mean clock arrival, so the constraints are read again once the
@@ -81,6 +108,7 @@ proc reread_constraints {} {
     foreach mode $modes {
         read_sdc -mode $mode $root_dir/constraints/${level}_$mode.sdc
         set_mode $mode
+        limit_slew
         set_propagated_clock [all_clocks]
     }
     set_mode func

@@ -66,6 +66,14 @@ proc report_stage {name} {
     report_checks -path_delay min -group_path_count 5 -digits 3 > $report.hold_paths.txt
 }
 
+# Repair holds every net to 0.75 ns of slew, well inside the kit's 2.5 ns limit. Long nets left at
+# the limit gave 1 to 1.4 ns edges across the top, whose delays the repair under-estimated.
+set repair_slew 0.75
+
+proc limit_slew {} {
+    set_max_transition $::repair_slew [current_design]
+}
+
 # Routing tracks on the cells' own grid: 0.48 um across vertical layers, 0.42 um across horizontal ones
 proc make_cell_tracks {} {
     foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {

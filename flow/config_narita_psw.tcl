@@ -58,16 +58,19 @@ set place_density 0.60
 
 # Each slice's port bank and its reset pipeline flop stay in a 60 um strip directly north of the
 # slice, and the crossing-bus stations in 60 um columns at a third and two thirds of the width,
-# below the band macros.
+# above the port banks and below the band macros. Regions must not overlap, or the legalizer
+# leaves the members of one outside both.
+set port_bank_height 60.48
 set placement_regions {}
 foreach x $slice_x index {0 1 2 3} {
     lappend placement_regions port_bank_$index [list u_port$index.* u_reset.g_slice*$index*.u_pipe.*] \
-        $x $band_floor [expr {$x + $slice_width}] [expr {$band_floor + 60.48}]
+        $x $band_floor [expr {$x + $slice_width}] [expr {$band_floor + $port_bank_height}]
 }
 foreach share {1 2} {
     set centre [expr {round($share * $die_width / 3 / 0.48) * 0.48}]
+    set station_floor [expr {$band_floor + $port_bank_height}]
     lappend placement_regions wb_station_$share [list u_wb_station$share.*] \
-        [expr {$centre - 30.24}] $band_floor [expr {$centre + 30.24}] [expr {$band_floor + 268.38}]
+        [expr {$centre - 30.24}] $station_floor [expr {$centre + 30.24}] [expr {$station_floor + 268.38}]
 }
 
 # A 512-word read leaves about 1.4 ns of the period for the A_DOUT wire, so each band macro's

@@ -8,11 +8,11 @@ proc extract_and_read {name} {
     global stage_dir rules
     extract_parasitics -ext_model_file $rules
     write_spef $stage_dir/$name.spef
-    read_spef $stage_dir/$name.spef
+    read_extracted $stage_dir/$name.spef
 }
 
 proc misses {} {
-    return [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0
+    return [expr {[worst_slack -max] < $::setup_margin || [worst_slack -min] < 0
         || [limit_violations] > 0 || [llength [bare_ports]] > 0}]
 }
 
@@ -20,6 +20,9 @@ extract_and_read 10_eco.before
 report_scenes 10_eco.before
 
 # Repair rounds
+# Setup is repaired to 0.15 ns of slack, because sign-off timing read up to 0.11 ns less than the
+# flow on the same extracted top.
+set setup_margin 0.15
 # Each round repairs on the extracted wires, legalizes the placement and routes again the nets
 # that the round touched.
 set round 0
@@ -30,7 +33,7 @@ while {[misses] && $round < 3} {
     global_route -start_incremental
     buffer_bare_ports
     repair_design -cap_margin 15 -slew_margin 15
-    repair_timing -setup -setup_margin 0.02 -skip_buffer_removal
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
     repair_timing -hold -hold_margin 0.03
     detailed_placement
     global_connect

@@ -25,7 +25,7 @@ write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $final_dir/$design.v
 # Parasitics and the last timing
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $final_dir/$design.spef
-read_spef $final_dir/$design.spef
+read_extracted $final_dir/$design.spef
 report_scenes 11_final
 report_clock_arrivals 11_final
 foreach mode $modes {

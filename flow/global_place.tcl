@@ -40,6 +40,7 @@ global_placement -incremental -density $place_density
 
 # Repair
 estimate_parasitics -placement
+limit_slew
 repair_design
 repair_timing -setup
 

@@ -83,6 +83,50 @@ if {[llength $scan_feeds] > 0} {
     }
 }
 
+# A flop whose reset pin is tied off, through buffers or not, has no reset
+proc has_reset {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq {}} {
+            return [expr {[llength [$net getBTerms]] > 0}]
+        }
+        set master [[$driver getMaster] getName]
+        if {[string match sg13g2_tie* $master]} {
+            return 0
+        }
+        if {![regexp {^sg13g2_(buf|inv)_} $master]} {
+            return 1
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+# The scan output is tapped from the last flop's output, so that flop must not also drive a wide
+# functional net, whose buffer tree repair would rebuild around the tap.
+proc light_output {inst} {
+    set net [[$inst findITerm Q] getNet]
+    return [expr {$net eq "NULL" || [llength [$net getITerms]] <= 3}]
+}
+
+proc excluded_end {inst} {
+    if {![light_output $inst]} {
+        return 1
+    }
+    foreach pattern $::scan_end_excluded {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set chains {}
 set total [llength $flops]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -94,12 +138,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
                       [serpentine [lrange $stripe $half end] 0]]
     set order [lmap flop $order {lindex $flop 0}]
 
-    # A chain must not end on the first stage of a synchronizer, so such a flop trades places with its predecessor.
-    foreach pattern $scan_end_excluded {
-        if {[string match $pattern [[lindex $order end] getName]]} {
-            set order [lreplace $order end-1 end [lindex $order end] [lindex $order end-1]]
+    # A chain ends on a flop with a reset, so that its scan output is defined once reset is applied
+    # in functional mode, and never on the first stage of a synchronizer. The last such flop of the
+    # serpentine is moved to the end.
+    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $order $index]
+        if {[has_reset $inst] && ![excluded_end $inst]} {
+            break
         }
     }
+    if {$index < 0} {
+        error "scan stitch: chain $chain has no flop with a reset to end on"
+    }
+    set order [linsert [lreplace $order $index $index] end $inst]
     lappend chains $order
 }
 

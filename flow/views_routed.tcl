@@ -15,7 +15,8 @@ set ::clock_tree_built 1
 read_sdc $root_dir/constraints/${design}_func.sdc
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
-read_spef $final_dir/$design.spef
+scale_spef $final_dir/$design.spef [list $corner]
+read_spef [corner_spef $final_dir/$design.spef $corner]
 
 write_timing_model -library_name ${design}_$corner $final_dir/${design}_$corner.lib
 if {$corner eq "slow"} {

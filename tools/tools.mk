@@ -1,6 +1,6 @@
 # Tool commands of the flow, kept apart so that the flow can change tools in one place
 
-THREADS ?= 4
+THREADS ?= 8
 
 SYNTH_TOOL := gatesyn
 PNR_TOOL   := laypnr
@@ -16,3 +16,6 @@ EQUIVALENT_RTL = tools/equivalence.sh
 
 # every testbench run of a design description in the four-state simulator
 SIMULATE_BENCH = tools/simulate_bench.sh
+
+# one netlist or RTL run in the four-state simulator, with the kit's cell models
+SIMULATE_NETLIST = tools/simulate_netlist.sh

@@ -8,7 +8,8 @@ EQ_TOOL    := eqcheck
 SIM_TOOL   := poppy
 
 # synthesis script and the layout shell
-SYNTHESIZE = $(SYNTH_TOOL) tools/synth.tcl
+SYNTH_THREADS := 4
+SYNTHESIZE = THREADS=$(SYNTH_THREADS) $(SYNTH_TOOL) tools/synth.tcl
 LAYOUT     = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 
 # equivalence of a placed netlist with the RTL

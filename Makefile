@@ -25,6 +25,9 @@ SLICE := $(BUILD)/psw_slice
 TOP   := $(BUILD)/narita_psw
 
 FLOW_COMMON := flow/common.tcl flow/config_outline.tcl scripts/hash_inputs
+# Every stage of a level sources that level's settings
+SLICE_FLOW  := $(FLOW_COMMON) flow/config_psw_slice.tcl
+TOP_FLOW    := $(FLOW_COMMON) flow/config_narita_psw.tcl
 SLICE_SDC   := constraints/psw_slice.sdc $(foreach mode,func bist shift,constraints/psw_slice_$(mode).sdc)
 TOP_SDC     := constraints/narita_psw.sdc $(foreach mode,func bist shift,constraints/narita_psw_$(mode).sdc)
 
@@ -64,28 +67,28 @@ $(TOP)/1_synth.v: $(TOP)/synth.hash
 	    || { tail -5 $(@D)/logs/synth.log; echo "synthesis failed, see $(@D)/logs/synth.log"; exit 1; }
 
 # Layout stages of the slice
-$(eval $(call input_hash,$(SLICE),floorplan,$(SLICE)/1_synth.v flow/floorplan_psw_slice.tcl flow/config_psw_slice.tcl $(FLOW_COMMON) $(SLICE_SDC)))
+$(eval $(call input_hash,$(SLICE),floorplan,$(SLICE)/1_synth.v flow/floorplan_psw_slice.tcl $(SLICE_FLOW) $(SLICE_SDC)))
 $(SLICE)/2_floorplan.odb: $(SLICE)/floorplan.hash
 	$(call layout_stage,psw_slice,floorplan_psw_slice)
 
-$(eval $(call input_hash,$(SLICE),scan,$(SLICE)/2_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)))
+$(eval $(call input_hash,$(SLICE),scan,$(SLICE)/2_floorplan.odb flow/scan_swap.tcl $(SLICE_FLOW)))
 $(SLICE)/3_scan.odb: $(SLICE)/scan.hash
 	$(call layout_stage,psw_slice,scan_swap)
 
-$(eval $(call input_hash,$(SLICE),pdn,$(SLICE)/3_scan.odb flow/pdn_psw_slice.tcl $(FLOW_COMMON)))
+$(eval $(call input_hash,$(SLICE),pdn,$(SLICE)/3_scan.odb flow/pdn_psw_slice.tcl $(SLICE_FLOW)))
 $(SLICE)/4_pdn.odb: $(SLICE)/pdn.hash
 	$(call layout_stage,psw_slice,pdn_psw_slice)
 
-$(eval $(call input_hash,$(SLICE),global_place,$(SLICE)/4_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(SLICE_SDC)))
+$(eval $(call input_hash,$(SLICE),global_place,$(SLICE)/4_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(SLICE_FLOW) $(SLICE_SDC)))
 $(SLICE)/5_global_place.odb: $(SLICE)/global_place.hash
 	$(call layout_stage,psw_slice,global_place)
 
-$(eval $(call input_hash,$(SLICE),detail_place,$(SLICE)/5_global_place.odb flow/detail_place.tcl flow/corridor_usage.tcl $(FLOW_COMMON) $(SLICE_SDC)))
+$(eval $(call input_hash,$(SLICE),detail_place,$(SLICE)/5_global_place.odb flow/detail_place.tcl flow/corridor_usage.tcl $(SLICE_FLOW) $(SLICE_SDC)))
 $(SLICE)/6_detail_place.odb: $(SLICE)/detail_place.hash
 	$(call layout_stage,psw_slice,detail_place)
 
 # Slice views for the top, one corner a session
-$(eval $(call input_hash,$(SLICE),views,$(SLICE)/6_detail_place.odb flow/views.tcl $(FLOW_COMMON) $(SLICE_SDC)))
+$(eval $(call input_hash,$(SLICE),views,$(SLICE)/6_detail_place.odb flow/views.tcl $(SLICE_FLOW) $(SLICE_SDC)))
 $(SLICE)/views/psw_slice.lef: $(SLICE)/views.hash
 	for corner in slow typ fast; do \
 	    CORNER=$$corner LEVEL=psw_slice STAGE_DIR=$(SLICE) $(LAYOUT) flow/views.tcl > $(SLICE)/logs/views_$$corner.log 2>&1 \
@@ -97,28 +100,28 @@ TOP_VIEWS := $(SLICE)/views/psw_slice.lef $(SLICE)/views/psw_slice_slow.lib
 $(SLICE)/views/psw_slice_slow.lib: $(SLICE)/views/psw_slice.lef ;
 $(SLICE)/reports/scan_chains.txt: $(SLICE)/5_global_place.odb ;
 
-$(eval $(call input_hash,$(TOP),floorplan,$(TOP)/1_synth.v $(TOP_VIEWS) flow/floorplan_narita_psw.tcl flow/config_narita_psw.tcl $(FLOW_COMMON) $(TOP_SDC)))
+$(eval $(call input_hash,$(TOP),floorplan,$(TOP)/1_synth.v $(TOP_VIEWS) flow/floorplan_narita_psw.tcl $(TOP_FLOW) $(TOP_SDC)))
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.hash
 	$(call layout_stage,narita_psw,floorplan_narita_psw)
 
-$(eval $(call input_hash,$(TOP),scan,$(TOP)/2_floorplan.odb flow/scan_swap.tcl $(FLOW_COMMON)))
+$(eval $(call input_hash,$(TOP),scan,$(TOP)/2_floorplan.odb flow/scan_swap.tcl $(TOP_FLOW)))
 $(TOP)/3_scan.odb: $(TOP)/scan.hash
 	$(call layout_stage,narita_psw,scan_swap)
 
-$(eval $(call input_hash,$(TOP),pdn,$(TOP)/3_scan.odb flow/pdn_narita_psw.tcl $(FLOW_COMMON)))
+$(eval $(call input_hash,$(TOP),pdn,$(TOP)/3_scan.odb flow/pdn_narita_psw.tcl $(TOP_FLOW)))
 $(TOP)/4_pdn.odb: $(TOP)/pdn.hash
 	$(call layout_stage,narita_psw,pdn_narita_psw)
 
-$(eval $(call input_hash,$(TOP),global_place,$(TOP)/4_pdn.odb $(SLICE)/reports/scan_chains.txt flow/global_place.tcl flow/scan_stitch.tcl flow/block_budgets.tcl $(FLOW_COMMON) $(TOP_SDC) $(SLICE_SDC)))
+$(eval $(call input_hash,$(TOP),global_place,$(TOP)/4_pdn.odb $(SLICE)/reports/scan_chains.txt flow/global_place.tcl flow/scan_stitch.tcl flow/block_budgets.tcl $(TOP_FLOW) $(TOP_SDC) $(SLICE_SDC)))
 $(TOP)/5_global_place.odb: $(TOP)/global_place.hash
 	$(call layout_stage,narita_psw,global_place)
 
-$(eval $(call input_hash,$(TOP),detail_place,$(TOP)/5_global_place.odb flow/detail_place.tcl flow/corridor_usage.tcl $(FLOW_COMMON) $(TOP_SDC)))
+$(eval $(call input_hash,$(TOP),detail_place,$(TOP)/5_global_place.odb flow/detail_place.tcl flow/corridor_usage.tcl $(TOP_FLOW) $(TOP_SDC)))
 $(TOP)/6_detail_place.odb: $(TOP)/detail_place.hash
 	$(call layout_stage,narita_psw,detail_place)
 
 # The top's share of each slice port path, held to the slice budgets
-$(eval $(call input_hash,$(TOP),slice_budgets,$(TOP)/6_detail_place.odb flow/slice_budgets.tcl $(FLOW_COMMON) $(SLICE_SDC)))
+$(eval $(call input_hash,$(TOP),slice_budgets,$(TOP)/6_detail_place.odb flow/slice_budgets.tcl $(TOP_FLOW) $(SLICE_SDC)))
 $(TOP)/reports/slice_budgets.txt: $(TOP)/slice_budgets.hash
 	$(call layout_stage,narita_psw,slice_budgets)
 
@@ -169,9 +172,10 @@ clean:
 
 FORCE:
 
-# Verification: the sign-off command's function checks on both levels, each run in its own folder
+# Verification: the sign-off command's function checks on both levels, coverage included, each run
+# in its own folder
 SIGNOFF_JOBS ?= 8
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench model test
 bench:
@@ -194,6 +198,35 @@ bench-sim:
 # Clock tree, routing, ECO, GDS, hand-off views and the whole sign-off runs
 include flow/backend.mk
 
-# Every level from a clean checkout to GDS, then the sign-off command on each
+# The project's own checks of what the sign-off command does not judge: scan shift through every
+# chain, four states after reset, flat timing across both levels and the layout targets
+include checks/scan_shift/rules.mk
+include checks/four_state/rules.mk
+include checks/flat_timing/rules.mk
+include checks/targets/rules.mk
+
+OWN_CHECKS := scan-shift four-state flat-timing targets
+OWN_CHECK_FAULTS := scan-shift-faults four-state-faults flat-timing-bad targets-fault
+
+# Each check runs even when one before it fails, and the target fails if any did.
+.PHONY: checks check-faults
+checks: $(TOP_FINAL)/narita_psw.gds $(SLICE_VIEWS)
+	@failed=; for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: failed:$$failed"; exit 1; fi; echo "checks: every own check passed"
+
+check-faults: $(TOP_FINAL)/narita_psw.gds $(SLICE_VIEWS)
+	@failed=; for check in $(OWN_CHECK_FAULTS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-faults: not caught:$$failed"; exit 1; fi; echo "check-faults: every fault was caught"
+
+# Every level from a clean checkout to GDS, then the sign-off command on each and the own checks.
+# The checks run even when a sign-off run fails, so that one pass lists every miss.
 .PHONY: signoff
-signoff: signoff-top
+signoff: $(TOP_FINAL)/narita_psw.gds $(SLICE_VIEWS)
+	@failed=; for step in signoff-top checks; do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi

@@ -563,6 +563,15 @@ module narita_psw_tb;
       bist_with_faults($sformatf("every macro, fault set %0d", p), cfg, faults);
     end
 
+    // Coupling from a lower word into the last word of every macro, on bit 7 of a byte, which is 0
+    // in all four backgrounds. The last down(r1,w0) sets the victim after reading it, so only the
+    // first read of the closing down(r0) element can see the fault.
+    faults.delete();
+    for (int m = 0; m < MACROS; m++)
+      faults.push_back(sram_fault(m, macro_words(m) - 1, 8 * (m % 8) + 7, FAULT_COUPLING,
+                                  (37 * m + 5) % (macro_words(m) - 1)));
+    bist_with_faults("every macro, coupling into the last word", cfg, faults);
+
     // Faults removed: a new run clears every fail bit
     faults.delete();
     bist_with_faults("none", cfg, faults);
@@ -939,6 +948,12 @@ module narita_psw_tb;
     scene = texture_scene(seed, 0, 0, 1);
     scene.kind = SCENE_PERIODIC;
     run_frame(cfg, scene);
+
+    // Nine block rows, so the band takes four new quarter rows while each block row is searched,
+    // and from the sixth block row on the rows wrap around its 32-row buffer
+    cfg = make_config(10, 9, 25, 0);
+    write_config(cfg, 0);
+    run_frame(cfg, texture_scene(seed + 2, -7, 5, 2));
 
     cfg = make_config(8, 3, 18, 0);
     write_config(cfg, 0);

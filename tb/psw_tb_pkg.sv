@@ -60,12 +60,15 @@ package psw_tb_pkg;
   // SRAM faults, applied by the macro models while sram_faults_on is set. A fault names the macro
   // by its fail-bit number: 0..3 band macros, 4+4s+k slice s (k = 0, 1 full banks, 2 half bank,
   // 3 source buffer). A bridge makes bit_index read the stored value of partner. A neighbourhood
-  // fault makes bit_index read 0 while it and both bits beside it store 1.
+  // fault makes bit_index read 0 while it and both bits beside it store 1. A coupling fault makes
+  // bit_index of the word at address read 1 once a write has taken the same bit of the word at
+  // partner from 1 to 0, until the word at address is written again.
   typedef enum int {
     FAULT_STUCK_AT_0,
     FAULT_STUCK_AT_1,
     FAULT_BRIDGE,
-    FAULT_NEIGHBOURHOOD
+    FAULT_NEIGHBOURHOOD,
+    FAULT_COUPLING
   } psw_fault_kind_t;
 
   typedef struct {

@@ -43,6 +43,24 @@ module psw_sram_model #(
   wire [63:0]       data = A_BIST_EN ? A_BIST_DIN : A_DIN;
   wire [63:0]       mask = A_BIST_EN ? A_BIST_BM : A_BM;
 
+  // Coupling faults whose aggressor has fired since the victim word was last written, by fault index
+  bit coupled[int];
+  bit faults_were_on = 0;
+
+  function automatic void track_coupling(int unsigned index, logic [63:0] old_word, logic [63:0] new_word);
+    foreach (psw_tb_pkg::sram_faults[i]) begin
+      psw_tb_pkg::psw_sram_fault_t fault;
+      fault = psw_tb_pkg::sram_faults[i];
+      if (fault.kind == psw_tb_pkg::FAULT_COUPLING && fault.macro == macro_number) begin
+        if (fault.address == int'(index))
+          coupled[i] = 1'b0;
+        else if (fault.partner == int'(index) && old_word[fault.bit_index] === 1'b1
+                 && new_word[fault.bit_index] === 1'b0)
+          coupled[i] = 1'b1;
+      end
+    end
+  endfunction
+
   // Injected faults change what a read returns, never what is stored
   function automatic logic [63:0] faulty_read(logic [63:0] word, int unsigned index);
     logic [63:0] value;
@@ -55,6 +73,7 @@ module psw_sram_model #(
           psw_tb_pkg::FAULT_STUCK_AT_0: value[fault.bit_index] = 1'b0;
           psw_tb_pkg::FAULT_STUCK_AT_1: value[fault.bit_index] = 1'b1;
           psw_tb_pkg::FAULT_NEIGHBOURHOOD: value[fault.bit_index] = !(&word[fault.bit_index-1 +: 3]) && word[fault.bit_index];
+          psw_tb_pkg::FAULT_COUPLING: if (coupled.exists(i) && coupled[i]) value[fault.bit_index] = 1'b1;
           default: value[fault.bit_index] = word[fault.partner];
         endcase
       end
@@ -67,8 +86,14 @@ module psw_sram_model #(
   // Read, write and write-through
   always @(posedge clock) begin
     logic [63:0] merged;
+    if (psw_tb_pkg::sram_faults_on != faults_were_on) begin
+      coupled.delete();
+      faults_were_on = psw_tb_pkg::sram_faults_on;
+    end
     if (enable && write) begin
       merged = (words[address] & ~mask) | (data & mask);
+      if (psw_tb_pkg::sram_faults_on)
+        track_coupling(address, words[address], merged);
       words[address] <= merged;
       if (read)
         A_DOUT <= merged;

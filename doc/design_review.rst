@@ -44,15 +44,17 @@ Plan review
        fetched before the first search. BIST starts only between frames with no read outstanding,
        and both enables are low around each ``A_BIST_EN`` edge.
      - Testbench run ``bist``: a frame, BIST, then a second frame checked against the model
-       (passed). Assertion on the enable rule at each macro (open)
+       (passed). Assertion on the enable rule at each macro, which every bench run and gate
+       simulation carries (passed, ``runs/bist_enable_rule.rst``)
    * - DR-3
      - The reset pipeline flop north of a slice sat before the test bypass. In shift it carries
        chain data, and every 0 passing through it resets the slice and destroys its three chains'
        load.
      - high
      - The bypass mux sits after the pipeline flop, on the slice side (``psw_reset_pipe``).
-     - Scan shift simulation through each chain, with patterns that hold 0 and 1 in those flops
-       (planned)
+     - Scan shift simulation through each chain of run R12, with runs of 0s and 1s that hold both
+       values in those flops: all 3 slice chains and all 16 top chains return their streams (passed,
+       ``make scan-shift``). A copy with the slice reset taken from the scanned flop fails it.
    * - DR-4
      - With a 1,920-byte pitch and a 4 KB aligned base, row 2 starts at byte 3,840. A 4-word segment
        from byte 4,088 crosses 4,096, and so does the 480-byte quarter row 8. AXI4 forbids both.
@@ -123,7 +125,9 @@ Plan review
      - medium
      - All 20 macros are clocked about 0.6 ns before their registers (see R2-2), and delay cells
        take what remains at the slow corner.
-     - Hold slack at both corners in sign-off, and each level's clock tree latency report (planned)
+     - Hold slack at both corners in sign-off (slice +0.052 ns, run R12), and the clock tree
+       offsets of the target check: slice macros -0.56 to -0.62 ns and band macros -0.58 to
+       -0.62 ns against their registers at the slow corner (passed, ``make targets``)
    * - DR-13
      - A slice chain holds a third of a slice's flops and a top chain a quarter of the top's. The 16
        chains are within 10% only if the top has 1.21 to 1.47 times a slice's flops, which nothing
@@ -131,8 +135,9 @@ Plan review
      - medium
      - Flops are counted at the first synthesis, and a top segment may run ahead of each slice chain
        to bring all 16 level.
-     - Chain check on the stitched netlists of run R7: all 16 boundary chains of 1,747 or 1,748
-       flops, with 110 top flops ahead of each slice chain (passed)
+     - Chain check on the stitched netlists of run R7, and on the routed netlists of run R12: all 16
+       boundary chains of 1,747 or 1,748 flops, with 110 top flops ahead of each slice chain
+       (passed)
    * - DR-14
      - The top's utilization counted channels and margins, about 312,000 um2 that hold no cells, so
        52% over the die less the slices meant 62% in the band.
@@ -173,8 +178,9 @@ Second review
      - All 20 macros, in the slices and the band, are clocked about 0.6 ns before the registers that
        drive them and capture their data. By estimate, hold at the fast corner is then met, and the
        read gains 0.6 ns.
-     - Hold and setup slack at both corners in sign-off, and each level's clock tree latency report
-       (planned)
+     - Hold and setup slack at both corners in sign-off, and the clock tree offsets of the target
+       check on run R12: every macro 0.56 to 0.62 ns before its registers at the slow corner and
+       0.23 to 0.26 ns at the fast one (passed, ``make targets``)
    * - R2-3
      - An update while a request is up either changes the shadow while the core may capture it, or
        is lost without a trace.

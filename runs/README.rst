@@ -2,12 +2,13 @@ Runs
 ====
 
 Each row is one layout run of a level, as far as the stage it reached. Slack is at the slow corner
-(1.08 V, 125 C) with ideal clocks, scan flops, 5% OCV and 250 ps setup uncertainty, from the
-detailed placement's reports. Hold is not repaired before the clock tree, so the hold column is
-only a reading. Overflow is the global router's total over every layer. No run has reached
-detailed routing yet, so there is no DRC count. Area is the placed cell and macro area, with the
-utilization as the specification defines it (slice: over the slice outline, top: the top's own
-cells and the band macros over the band).
+(1.08 V, 125 C) with 5% OCV and 250 ps setup uncertainty. Up to R10 it comes from the detailed
+placement's reports, with ideal clocks, and hold is not repaired before the clock tree, so the hold
+column is only a reading there. From R11 on it is the layout tool's own figure after routing and
+extraction (R12: with the capacitance scaled as in sign-off timing). Overflow is the global
+router's total over every layer, and DRC the detailed router's count. Area is the placed cell and
+macro area, with the utilization as the specification defines it (slice: over the slice outline,
+top: the top's own cells and the band macros over the band).
 
 ===  ==========  =================  ============  ========  ========  =========  ========  ===  ==========  ===========
 Run  Level       Outline (um)       Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)  Utilization
@@ -30,6 +31,8 @@ R10  psw_slice   1070.88 x 1515.78  detail place  +1.74     0.00      -0.54     
 R10  narita_psw  4392.96 x 2196.48  detail place  +0.24     0.00      -0.68      0         n/a  n/a         51.7%
 R11  psw_slice   1070.88 x 1515.78  routed, GDS   +1.67     0.00      +0.05      0         0    877,508     n/a
 R11  narita_psw  4392.96 x 2196.48  routed, GDS   +0.20     0.00      +0.08      0         0    n/a         n/a
+R12  psw_slice   1070.88 x 1515.78  routed, GDS   +1.70     0.00      +0.03      0         0    884,270     54.5%
+R12  narita_psw  4392.96 x 2196.48  routed, GDS   +0.17     0.00      +0.06      0         0    n/a         55.4%
 ===  ==========  =================  ============  ========  ========  =========  ========  ===  ==========  ===========
 
 R1 is the first placement of both levels, at 128 absolute-difference units and the outline of the
@@ -52,6 +55,10 @@ layout tool's own. The global router left no edge without free tracks, and the d
 ended with no violation. Utilization after the tree and repair was not measured against the
 specification's definition.
 
+R12 is the first full pass (``first_full_pass.rst``): sign-off-scaled extraction in the ECO, a
+slew bound in repair, station regions clear of the port banks, chains ending on reset flops and the
+top's tree offset at the slice clock pins. Its utilization is read after the tree and repair.
+
 The records below explain the runs that decided something.
 
 ================================ ==================================================================
@@ -68,4 +75,5 @@ Record                           Decision
 ``bist_enable_rule.rst``         the macros' enable rule as an assertion, shown failing once
 ``signoff_excerpts.rst``         the sign-off command's lines from CI's test command
 ``first_route.rst``              the first clock trees, routing and GDS, and the first whole runs
+``first_full_pass.rst``          run R12: flow fixes from R11's runs, whole runs and own checks
 ================================ ==================================================================

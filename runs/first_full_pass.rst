@@ -1,0 +1,103 @@
+First full pass: run R12
+========================
+
+Run R12 is the first build that every check was run on: both levels from synthesis through clock
+tree, routing, ECO, fill and GDS (``make handoff``, 2 minutes 35 seconds at eight threads), whole
+``signoff run``\ s of the slice and of the top, and the project's own checks (``make checks``). It
+was built in the project's build folder from commit b404319. This record gives the causes and
+fixes that led from R11 to R12, then the results.
+
+From R11 to R12
+---------------
+
+**The flow timed lighter wires than sign-off.** A top run of R11 limited to the timing, layout and
+logic checks failed setup by 0.388 ns at the slow corner, where the flow's own final report had
+read +0.20 ns:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.38809 ns (at least 0), u_intake.blk_data[41]$_DFFE_PP_/Q
+        to u_intake.part_sum[1][8]$_DFFE_PP_/D; 3 of 18128 endpoints miss
+   note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+
+The path ran through five cells driving 150 to 380 fF with edges of 1.0 to 1.4 ns, well inside
+the kit's 2.5 ns slew limit, so repair had left them alone. The flow read the same extraction
+unscaled. The ECO, the final reports and the slice's timing views now read the capacitance scaled
+by 1.12 for setup and 0.88 for hold (``scripts/scale_spef``), and repair holds every net to
+0.75 ns of slew. On the first build with both changes the flow read +0.42 ns at the top where it
+had read +0.05 ns without the slew bound. The ECO now repairs setup to 0.15 ns, because the next
+builds showed the flow and sign-off still differing by up to 0.11 ns either way.
+
+**Placement regions overlapped.** The crossing-bus station columns started at the band's floor,
+inside the port-bank strips of slices 1 and 2, and 46 cells failed sign-off's region check
+(``check_placement: region placement (46): hold16726, ...``). The stations now start above the
+port banks. An allocator region in the AXI gap was tried as well, to shorten the allocator's
+address path, but global routing then overflowed at the gap (``6235 nets must cross ... 3005
+tracks``), so it was dropped.
+
+**Scan outputs were unknown after reset.** The four-state check showed every ``scan_out`` at X in
+functional mode on the R11 netlists, because each chain ended on a data flop without a reset. The
+stitch now ends each chain on a flop with a reset whose output drives at most three pins.
+
+**The top's tree was not balanced against the slices.** The tree builder balanced the latest
+register of the slice's timing view against the top, so the slices' register mean came 0.21 to
+0.23 ns ahead of the top's at the slow corner in R11, and the top took 1,761 hold cells. The top's
+tree now reaches each slice clock pin 0.2 ns later (``set_clock_latency`` on the pin while the
+tree is built). R12 has 947 hold cells at the top.
+
+**A stage missed a changed setting.** Every stage sources its level's settings file, but only the
+floorplan's input hash held it, so the region change was not rebuilt at first. Every stage's hash
+now holds it.
+
+Results
+-------
+
+=====================================  ====================  ====================
+Figure (run R12)                       psw_slice             narita_psw
+=====================================  ====================  ====================
+Flow setup slack, scaled extraction    +1.70 ns              +0.17 ns
+Flow hold slack, scaled extraction     +0.03 ns              +0.06 ns
+Sign-off setup slack (slow)            +1.786 ns             see below
+Sign-off hold slack (fast)             +0.052 ns             see below
+Hold cells                             693                   947
+Router DRC violations                  0                     0
+Utilization, placed / routed           52.6% / 54.5%         53.3% / 55.4% (band)
+=====================================  ====================  ====================
+
+The first whole run of the slice on R12 passed 28 checks and failed only ``record``, whose row was
+R11's (setup +1.536 ns against +1.786 ns now). A second whole run with ``--record`` wrote the new
+row. Its summary is in ``signoff_excerpts.rst``.
+
+Own checks
+----------
+
+========================  ===========  ============================================================
+Check                     Result       Figures
+========================  ===========  ============================================================
+``make scan-shift``       pass         3 slice chains of 1,637 to 1,638 flops and 16 top chains of
+                                       1,747 to 1,748, every stream returned, no X once flushed
+``make four-state``       pass         RTL and routed netlists of both levels, no control output
+                                       unknown after reset
+``make targets``          fail         utilization and slice balance (below), every other item passes
+``make flat-timing``      see below
+========================  ===========  ============================================================
+
+The target check's misses are listed in ``signoff/pending``:
+
+.. code-block:: text
+
+   FAIL floorplan_slice slice utilization 54.5% (cells and macros over the die, placed 52.6%), target 52%
+   FAIL floorplan_top top utilization 55.4% (the top's cells and macros over the band, placed 53.3%), target 52%
+   FAIL slice_balance_slow u_slice2/core_clk at 1.190 ns: ... register mean 3.178 ns, +0.073 ns from the
+        top's mean 3.104 ns; limit within the top's registers, 3.055 to 3.174 ns
+
+Utilization grows by about two points in the tree and repair, and the slew bound added about half
+a point at placement. The outlines were sized for 52% at placement and were not changed in this
+pass. Every macro is clocked 0.56 to 0.62 ns before its registers at the slow corner at both
+levels, each slice corridor uses 24% to 43% of its tracks (limit 60%), and all three channels are
+29.76 um.
+
+Each check was also run on a bad input (``make check-faults``): a chain cut, a scan select tied,
+the slice reset taken from the scanned flop, a control flop's reset removed, the period cut by
+20%, one slice net in a hundred left out of the parasitics, a slice moved by 5 um and a slice
+netlist with a chain cut. Each was caught. Those runs were made on the copies of R11.

@@ -167,6 +167,14 @@ pictures: $(SLICE)/6_detail_place.odb $(TOP)/6_detail_place.odb
 	scripts/placement_picture --bin 5 $(SLICE)/6_detail_place.def doc/images/placement_picture_psw_slice.png
 	scripts/placement_picture --lef $(SLICE)/views/psw_slice.lef --bin 10 $(TOP)/6_detail_place.def doc/images/placement_picture_narita_psw.png
 
+# Routed layout pictures for the README, drawn from the GDS by scripts/layout_picture
+PYTHON_EXE ?= python3
+.PHONY: layout-pictures
+layout-pictures: $(SLICE)/final/psw_slice.gds $(TOP)/final/narita_psw.gds
+	mkdir -p doc/images
+	$(PYTHON_EXE) scripts/layout_picture $(SLICE)/final/psw_slice.gds doc/images/layout_picture_psw_slice.png
+	$(PYTHON_EXE) scripts/layout_picture $(TOP)/final/narita_psw.gds doc/images/layout_picture_narita_psw.png
+
 clean:
 	rm -rf $(SLICE) $(TOP)
 

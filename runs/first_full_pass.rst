@@ -79,8 +79,23 @@ Check                     Result       Figures
 ``make four-state``       pass         RTL and routed netlists of both levels, no control output
                                        unknown after reset
 ``make targets``          fail         utilization and slice balance (below), every other item passes
-``make flat-timing``      see below
+``make flat-timing``      pass         every mode at both corners, 25 s (table below)
 ========================  ===========  ============================================================
+
+Flat timing reads both routed netlists, the top's parasitics and each slice's at its instance path,
+scaled as in sign-off, and the top's constraints of each mode:
+
+=========  ====================  ====================  =================================
+Mode       Setup, slow (ns)      Hold, fast (ns)       Sign-off of the top, setup / hold
+=========  ====================  ====================  =================================
+func       +0.168                +0.028                +0.261 / +0.052
+bist       +0.168                +0.028                +0.261 / +0.052
+shift      +12.210               +0.028                +15.735 / +0.052
+=========  ====================  ====================  =================================
+
+The worst hold is inside the slices (a BIST address pin of bank 0), 0.024 ns below the slice's own
+run, because the flat constraints count the port budgets from the mean of all registers, slices
+included. The worst path across a slice edge has +0.266 ns of hold. No net lacks parasitics.
 
 The target check's misses are listed in ``signoff/pending``:
 
@@ -100,4 +115,5 @@ levels, each slice corridor uses 24% to 43% of its tracks (limit 60%), and all t
 Each check was also run on a bad input (``make check-faults``): a chain cut, a scan select tied,
 the slice reset taken from the scanned flop, a control flop's reset removed, the period cut by
 20%, one slice net in a hundred left out of the parasitics, a slice moved by 5 um and a slice
-netlist with a chain cut. Each was caught. Those runs were made on the copies of R11.
+netlist with a chain cut. Each was caught, on the copies of R11 and again on R12
+(``make check-faults``, 36 seconds).

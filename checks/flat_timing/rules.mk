@@ -112,4 +112,9 @@ flat-timing-bad: $(FLAT_BAD_DIR)/constraints/narita_psw.sdc $(FLAT_BAD_DIR)/cons
         $(addprefix $(FLAT_BAD_DIR)/inputs/,$(FLAT_BAD_INPUTS))
 	-@$(FLAT_BAD_SESSION) FLAT_SDC_DIR=$(FLAT_BAD_DIR)/constraints $(FLAT_BAD_DIR)/func_slow/summary.tsv
 	-@$(FLAT_BAD_SESSION) $(FLAT_BAD_DIR)/func_fast/summary.tsv
-	$(FLAT_JUDGE) --runs $(FLAT_BAD_DIR) --sessions "func_slow func_fast" --report $(FLAT_BAD_DIR)/flat_timing.txt
+	@! $(FLAT_JUDGE) --runs $(FLAT_BAD_DIR) --sessions "func_slow func_fast" --report $(FLAT_BAD_DIR)/flat_timing.txt \
+	    > $(FLAT_BAD_DIR)/judge.txt 2>&1 || { cat $(FLAT_BAD_DIR)/judge.txt; echo "flat-timing-bad: the check passed on bad inputs"; exit 1; }
+	@grep '^FAIL' $(FLAT_BAD_DIR)/judge.txt
+	@grep -q '^FAIL flat_timing.func_slow.setup ' $(FLAT_BAD_DIR)/judge.txt && grep -q '^FAIL flat_timing.func_fast.annotation ' $(FLAT_BAD_DIR)/judge.txt \
+	    || { echo "flat-timing-bad: the expected items did not fail, see $(FLAT_BAD_DIR)/judge.txt"; exit 1; }
+	@echo "flat-timing-bad: the check failed on both bad inputs, as it should"

@@ -57,8 +57,10 @@ Figure (run R12)                       psw_slice             narita_psw
 =====================================  ====================  ====================
 Flow setup slack, scaled extraction    +1.70 ns              +0.17 ns
 Flow hold slack, scaled extraction     +0.03 ns              +0.06 ns
-Sign-off setup slack (slow)            +1.786 ns             see below
-Sign-off hold slack (fast)             +0.052 ns             see below
+Sign-off setup slack (slow)            +1.786 ns             +0.261 ns
+Sign-off hold slack (fast)             +0.052 ns             +0.052 ns
+Sign-off IR drop, worst rail           0.042%                0.704%
+Sign-off power                         25.1 mW               177.6 mW (slices included)
 Hold cells                             693                   947
 Router DRC violations                  0                     0
 Utilization, placed / routed           52.6% / 54.5%         53.3% / 55.4% (band)
@@ -66,7 +68,11 @@ Utilization, placed / routed           52.6% / 54.5%         53.3% / 55.4% (band
 
 The first whole run of the slice on R12 passed 28 checks and failed only ``record``, whose row was
 R11's (setup +1.536 ns against +1.786 ns now). A second whole run with ``--record`` wrote the new
-row. Its summary is in ``signoff_excerpts.rst``.
+row and ended SIGNOFF OPEN, with only the mutant item open (16 minutes at ten jobs). The first
+whole run of the top passed 29 checks, including drc (without the kit's extra rules), lvs, gatesim,
+mutants and ir, and failed only ``record``, since the top had no row yet. Its ``levels`` item is
+open while the slice is. A second run with ``--record`` ended SIGNOFF OPEN (13 minutes at eight
+jobs). Both summaries are in ``signoff_excerpts.rst``.
 
 Own checks
 ----------

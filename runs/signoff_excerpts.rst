@@ -1,31 +1,121 @@
 Sign-off excerpts
 =================
 
-These lines are from ``make test`` on a clean checkout of commit 3996c0d, with an empty HOME
-(8 minutes 49 seconds in all). The lock comparison lines are left out. Each ``--only`` or
+Whole runs of run R12
+---------------------
+
+These are the summaries of the whole ``signoff run``\ s of both levels on run R12 (layout of commit
+b404319), the second of each with ``--record``. The lines of passed checks are shortened to their
+verdicts, and the notes on scan inputs taken as 0 are left out.
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 2 s
+   PASS  structure    7 of 7 items passed, 10 s
+   PASS  antenna      1 of 1 items passed, 21 s
+   PASS  placement    3 of 3 items passed, 25 s
+   PASS  crossings    6 of 6 items passed, 32 s
+   PASS  grid         7 of 7 items passed, 69 s
+   PASS  equiv        6 of 6 items passed, 73 s
+   PASS  bench        13 of 13 items passed, 74 s
+   PASS  parasitics   3 of 3 items passed, 91 s
+   PASS  corners      15 of 15 items passed, 91 s
+   PASS  electrical   28 of 28 items passed, 91 s
+   PASS  slack        63 of 63 items passed, 92 s
+   PASS  routing      6 of 6 items passed, 110 s
+   PASS  coverage     3 of 3 items passed, 114 s
+   PASS  rtl          6 of 6 items passed, 151 s
+   PASS  macros       11 of 11 items passed, 158 s
+   PASS  constrained  26 of 26 items passed, 167 s
+   PASS  clocks       15 of 15 items passed, 167 s
+   PASS  exceptions   3 of 3 items passed, 167 s
+   PASS  sdc          29 of 29 items passed, 167 s
+   PASS  gatesim      20 of 20 items passed, 185 s
+   PASS  power        3 of 3 items passed, 203 s
+   PASS  lvs          11 of 11 items passed, 235 s
+   PASS  ir           2 of 2 items passed, 251 s
+   OPEN  mutants      1 of 2 items passed, 404 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside); see /var/cache/narita-build/signoff/psw_slice/mutants/mutants.csv [open: 24 of 30 caught (80%, b
+   PASS  drc          3 of 3 items passed, 976 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles_per_block=221.5 bench_slice_cycles_per_block=888.7 bench_bist_cycles=20489 synth_cells=22482 die_area_um2=1.6232e+06 core_area_um2=1.6006e+06 cell_area_um2=5.5424e+05 wire_len
+   SIGNOFF OPEN psw_slice (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 5 s
+   PASS  structure    7 of 7 items passed, 18 s
+   PASS  antenna      1 of 1 items passed, 65 s
+   PASS  crossings    12 of 12 items passed, 91 s
+   PASS  placement    3 of 3 items passed, 113 s
+   PASS  bench        14 of 14 items passed, 113 s
+   PASS  equiv        6 of 6 items passed, 151 s
+   PASS  grid         7 of 7 items passed, 152 s
+   PASS  parasitics   3 of 3 items passed, 191 s
+   PASS  electrical   28 of 28 items passed, 192 s
+   PASS  slack        72 of 72 items passed, 195 s
+   PASS  corners      15 of 15 items passed, 197 s
+   PASS  coverage     3 of 3 items passed, 198 s
+   PASS  macros       11 of 11 items passed, 259 s
+   PASS  exceptions   3 of 3 items passed, 291 s
+   PASS  constrained  26 of 26 items passed, 292 s
+   PASS  clocks       21 of 21 items passed, 292 s
+   PASS  sdc          30 of 30 items passed, 296 s
+   PASS  routing      6 of 6 items passed, 321 s
+   PASS  power        4 of 4 items passed, 339 s
+   PASS  gatesim      20 of 20 items passed, 460 s
+   PASS  ir           2 of 2 items passed, 496 s
+   PASS  rtl          7 of 7 items passed, 540 s
+   PASS  lvs          11 of 11 items passed, 544 s
+   PASS  drc          3 of 3 items passed, 574 s
+   PASS  mutants      2 of 2 items passed, 799 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail psw_slice: build/signoff/psw_slice/report.json says OPEN [open: listed at the block's level]
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles_per_block=221.5 bench_slice_cycles_per_block=888.7 bench_bist_cycles=20489 synth_cells=44168 die_area_um2=9.649e+06 core_area_um2=2.8996e+06 cell_area_um2=1.0195e+06 wire_leng
+   SIGNOFF OPEN narita_psw (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt, faults, record
+
+CI
+--
+
+These lines are from ``make test`` on a clean checkout of commit 32ed524, with an empty HOME
+(9 minutes 31 seconds in all). The lock comparison lines are left out. Each ``--only`` or
 ``--early`` run ends in SIGNOFF PARTIAL, because it leaves the other checks out, so none of this is
 a sign-off.
 
 .. code-block:: text
 
-   signoff run signoff/psw_slice.toml --only lock,design,bench,mutants -j 8 --out build/signoff/psw_slice.bench
+   signoff run signoff/psw_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/psw_slice.bench
    PASS  design       14 of 14 items passed, 1 s
-   PASS  bench        13 of 13 items passed, 38 s
-   OPEN  mutants      1 of 2 items passed, 167 s
-           fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent, 1 set aside); see build/signoff/psw_slice.bench/mutants/mutants.csv [open: 24
-   SIGNOFF PARTIAL psw_slice (not signed off): 2 passed; open: mutants; not applicable: lock; not run: coverage, gatesim, size, equiv, rtl, structure, crossings, f
-   signoff run signoff/narita_psw.toml --only lock,design,bench,mutants -j 8 --out build/signoff/narita_psw.bench
+   PASS  bench        13 of 13 items passed, 50 s
+   PASS  coverage     3 of 3 items passed, 72 s
+   OPEN  mutants      1 of 2 items passed, 182 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside); see build/signoff/psw_slice.bench/mutants/mutants.csv [open: 25 of 30
+   SIGNOFF PARTIAL psw_slice (not signed off): 3 passed; open: mutants; not applicable: lock; not run: gatesim, size, equiv, rtl, structure, crossings, frozen, placement, ma
+   signoff run signoff/narita_psw.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/narita_psw.bench
    PASS  design       14 of 14 items passed, 1 s
-   PASS  bench        14 of 14 items passed, 35 s
-   PASS  mutants      2 of 2 items passed, 321 s
-   SIGNOFF PARTIAL narita_psw (not signed off): 3 passed; not applicable: lock; not run: coverage, gatesim, size, equiv, rtl, structure, crossings, frozen, placeme
+   PASS  bench        14 of 14 items passed, 46 s
+   PASS  coverage     3 of 3 items passed, 75 s
+   PASS  mutants      2 of 2 items passed, 345 s
+   SIGNOFF PARTIAL narita_psw (not signed off): 4 passed; not applicable: lock; not run: gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, ro
    N/A   placement    an early run judges only taps, and this kit needs none
-   PASS  exceptions   3 of 3 items passed, 12 s
-   PASS  constrained  26 of 26 items passed, 12 s
-   PASS  sdc          29 of 29 items passed, 12 s
-   SIGNOFF PARTIAL psw_slice (not signed off): 3 passed; not applicable: lock, placement; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, str
+   PASS  exceptions   3 of 3 items passed, 13 s
+   PASS  constrained  26 of 26 items passed, 13 s
+   PASS  sdc          29 of 29 items passed, 13 s
+   SIGNOFF PARTIAL psw_slice (not signed off): 3 passed; not applicable: lock, placement; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, cr
    N/A   placement    a netlist has no taps to judge
-   PASS  constrained  16 of 16 items passed, 14 s
-   PASS  exceptions   3 of 3 items passed, 14 s
-   PASS  sdc          30 of 30 items passed, 14 s
-   SIGNOFF PARTIAL narita_psw (not signed off): 3 passed; not applicable: lock, placement; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, st
+   PASS  exceptions   3 of 3 items passed, 15 s
+   PASS  constrained  16 of 16 items passed, 15 s
+   PASS  sdc          30 of 30 items passed, 15 s
+   SIGNOFF PARTIAL narita_psw (not signed off): 3 passed; not applicable: lock, placement; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, c

@@ -123,3 +123,13 @@ the slice reset taken from the scanned flop, a control flop's reset removed, the
 20%, one slice net in a hundred left out of the parasitics, a slice moved by 5 um and a slice
 netlist with a chain cut. Each was caught, on the copies of R11 and again on R12
 (``make check-faults``, 36 seconds).
+
+From a clean checkout
+---------------------
+
+``make signoff`` on a clean checkout of commit d34937a, with an empty HOME, rebuilt both levels
+from synthesis and wrote DEFs byte for byte equal to R12's. It then gave the same verdicts
+(``SIGNOFF OPEN psw_slice ... 28 passed; open: mutants`` and ``SIGNOFF OPEN narita_psw ... 29
+passed; open: levels``), passed the scan shift, four-state and flat timing checks, and failed
+only the target check's listed items, so the command ended with ``signoff: failed: checks``. It
+took 31 minutes 20 seconds.

@@ -74,3 +74,10 @@ max = 460
 [[goal]]
 figure = "bench_bist_cycles"
 max = 50000
+
+# Outline at RTL freeze: the die that 52% utilization gives to the routed design, slices included.
+# The frozen design routed at 55.4% in the band and 54.5% in the slices on a die of 9.65 mm2;
+# at 52% in both, with the outline twice as wide as tall, it needs about 10.1 mm2.
+[[goal]]
+figure = "die_area_um2"
+max = 10300000

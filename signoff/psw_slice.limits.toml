@@ -31,3 +31,9 @@ uncertainty_ns = [0.05, 0.25]
 [[goal]]
 figure = "bench_slice_cycles_per_block"
 max = 1840
+
+# Outline at RTL freeze: the slice that 52% utilization gives to its routed design.
+# The frozen slice routed at 54.5% on 1.62 mm2; at 52% it needs about 1.70 mm2.
+[[goal]]
+figure = "die_area_um2"
+max = 1730000

@@ -1,9 +1,10 @@
-# Outline of both levels, from the placed cell areas at 52% utilization
+# Outline of both levels, from the routed cell areas at 52% utilization
 
-# Placed cell areas with scan flops and placement repair, in um2, from the first placement of each
-# level at 96 absolute-difference units (runs R2 and R3)
-set slice_cell_area 513669.0
-set top_cell_area   910375.0
+# Cell areas as routed, with the clock tree, hold, antenna and spare cells and without fill, in um2.
+# They come from run R12 (54.5% over a slice of 1070.88 x 1515.78 um and 55.4% over a band of
+# 4392.96 x 665.58 um) and add the spare cells, about 0.1% of the area.
+set slice_cell_area [expr {554623.0 + 1900.0}]
+set top_cell_area   [expr {1019412.0 + 3700.0}]
 
 set slice_macro_area [expr {3 * 784.48 * 118.78 + 784.48 * 64.36}]
 set band_macro_area  [expr {4 * 784.48 * 191.34}]

@@ -79,7 +79,7 @@ $(eval $(call input_hash,$(SLICE),pdn,$(SLICE)/3_scan.odb flow/pdn_psw_slice.tcl
 $(SLICE)/4_pdn.odb: $(SLICE)/pdn.hash
 	$(call layout_stage,psw_slice,pdn_psw_slice)
 
-$(eval $(call input_hash,$(SLICE),global_place,$(SLICE)/4_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl $(SLICE_FLOW) $(SLICE_SDC)))
+$(eval $(call input_hash,$(SLICE),global_place,$(SLICE)/4_pdn.odb flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl $(SLICE_FLOW) $(SLICE_SDC)))
 $(SLICE)/5_global_place.odb: $(SLICE)/global_place.hash
 	$(call layout_stage,psw_slice,global_place)
 
@@ -112,7 +112,7 @@ $(eval $(call input_hash,$(TOP),pdn,$(TOP)/3_scan.odb flow/pdn_narita_psw.tcl $(
 $(TOP)/4_pdn.odb: $(TOP)/pdn.hash
 	$(call layout_stage,narita_psw,pdn_narita_psw)
 
-$(eval $(call input_hash,$(TOP),global_place,$(TOP)/4_pdn.odb $(SLICE)/reports/scan_chains.txt flow/global_place.tcl flow/scan_stitch.tcl flow/block_budgets.tcl $(TOP_FLOW) $(TOP_SDC) $(SLICE_SDC)))
+$(eval $(call input_hash,$(TOP),global_place,$(TOP)/4_pdn.odb $(SLICE)/reports/scan_chains.txt flow/global_place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/block_budgets.tcl $(TOP_FLOW) $(TOP_SDC) $(SLICE_SDC)))
 $(TOP)/5_global_place.odb: $(TOP)/global_place.hash
 	$(call layout_stage,narita_psw,global_place)
 
@@ -205,6 +205,7 @@ bench-sim:
 
 # Clock tree, routing, ECO, GDS, hand-off views and the whole sign-off runs
 include flow/backend.mk
+include flow/release.mk
 
 # The project's own checks of what the sign-off command does not judge: scan shift through every
 # chain, four states after reset, flat timing across both levels and the layout targets

@@ -35,7 +35,19 @@ foreach query $unmatched {
 
 # Unconstrained endpoints and other gaps
 source $platform/setRC.tcl
-if {![check_setup -verbose]} {
+# The spare flops have their clock tied low, so their clock pins are the only ones that may stay
+# unclocked.
+with_output_to_variable setup_report {check_setup -verbose}
+puts $setup_report
+set untimed 0
+foreach line [split $setup_report \n] {
+    if {[regexp {^\s+(\S+)$} $line -> object] && ![string match spare_*_flop/CLK $object]} {
+        incr untimed
+    } elseif {[regexp {^(Warning|Error)} $line] && ![string match "*unclocked register/latch pins*" $line]} {
+        incr untimed
+    }
+}
+if {$untimed > 0} {
     failed "$mode: the constraints leave endpoints, ports or clocks untimed"
 }
 

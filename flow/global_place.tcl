@@ -43,6 +43,7 @@ estimate_parasitics -placement
 limit_slew
 repair_design
 repair_timing -setup
+source $flow_dir/spares.tcl
 
 # Repair puts its buffers where it finds room, macro halos included, so the saved stage is legalized.
 detailed_placement

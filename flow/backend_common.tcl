@@ -232,3 +232,176 @@ proc limit_violations {} {
     }
     return $count
 }
+
+# Slice clock balance
+# A slice's registers see its clock pin's arrival plus the insertion of its timing view, whose
+# table gives the latest register. The slice's own report gives the step from that register down
+# to the mean, so the slice's register mean can be set against the top's at each corner.
+proc view_insertion {library} {
+    set channel [open $library]
+    set text [read $channel]
+    close $channel
+    if {![regexp {timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} \
+            $text -> template values]} {
+        error "$library: no clock tree path"
+    }
+    set start [string first "lu_table_template($template)" $text]
+    if {$start < 0 || ![regexp -start $start {index_1\("([^"]*)"\)} $text -> index]} {
+        error "$library: no template $template"
+    }
+    return [list [split $index ,] [split $values ,]]
+}
+
+proc interpolate {table slew} {
+    lassign $table slews delays
+    if {$slew <= [lindex $slews 0]} {
+        return [lindex $delays 0]
+    }
+    for {set index 1} {$index < [llength $slews]} {incr index} {
+        set high [lindex $slews $index]
+        if {$slew <= $high} {
+            set low [lindex $slews $index-1]
+            set low_delay [lindex $delays $index-1]
+            return [expr {$low_delay + ([lindex $delays $index] - $low_delay) * ($slew - $low) / ($high - $low)}]
+        }
+    }
+    return [lindex $delays end]
+}
+
+proc block_register_step {block corner} {
+    global stage_dir
+    set report [file dirname $stage_dir]/$block/reports/11_final.arrivals.txt
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line "^func_$corner\\s+registers\\s+\\d+\\s+(\\S+)\\s+(\\S+)\\s+(\\S+)" $text -> low mean high]} {
+        error "$report: no func_$corner registers"
+    }
+    return [expr {$high - $mean}]
+}
+
+# Each block clock pin's register mean against the top's, by corner, with the top's window
+proc block_clock_offsets {} {
+    global blocks
+    set clock [get_name [lindex [all_clocks] 0]]
+    set offsets {}
+    set sinks [::clock_arrival::sinks $clock]
+    foreach corner {slow fast} {
+        set scene func_$corner
+        set registers {}
+        dict for {pin time} [dict get $sinks $scene] {
+            if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+                lappend registers $time
+            }
+        }
+        set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+        set low [tcl::mathfunc::min {*}$registers]
+        set high [tcl::mathfunc::max {*}$registers]
+        sta::set_cmd_scene [sta::find_scene $scene]
+        foreach block $blocks {
+            set view [view_insertion [lindex [corner_libraries $corner] end]]
+            set step [block_register_step $block $corner]
+            foreach inst [instances_of $block] {
+                set pin [get_pins [$inst getName]/$clock]
+                with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+                if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                    error "no clock arrival at [get_full_name $pin] in $scene"
+                }
+                set arrival [expr {($early + $late) / 2}]
+                set slice_mean [expr {$arrival + [interpolate $view [get_property $pin slew_max_rise]] - $step}]
+                dict set offsets [get_full_name $pin] $corner [list [expr {$slice_mean - $mean}] \
+                    [expr {$low - $mean}] [expr {$high - $mean}]]
+            }
+        }
+    }
+    sta::set_cmd_scene [sta::find_scene func_slow]
+    return $offsets
+}
+
+proc report_block_offsets {offsets} {
+    dict for {pin corners} $offsets {
+        set line $pin
+        dict for {corner figures} $corners {
+            lassign $figures offset low high
+            append line [format "  %s %+.3f (top %+.3f to %+.3f)" $corner $offset $low $high]
+        }
+        puts "block clock: $line"
+    }
+}
+
+# The delay that brings a block's register mean nearest the middle of the top's window at both
+# corners, each offset taken as a share of its window's half width. A buffer on the clock pin
+# adds at the fast corner about 0.45 of its delay at the slow one.
+proc block_clock_delay {corners} {
+    set best_delay 0.0
+    set best_score 1e9
+    for {set step 0} {$step <= 300} {incr step} {
+        set delay [expr {$step * 0.002}]
+        set score 0.0
+        foreach corner {slow fast} ratio {1.0 0.45} {
+            lassign [dict get $corners $corner] offset low high
+            set middle [expr {($low + $high) / 2}]
+            set half [expr {($high - $low) / 2}]
+            set score [expr {max($score, abs($offset + $ratio * $delay - $middle) / $half)}]
+        }
+        if {$score < $best_score - 1e-9} {
+            set best_score $score
+            set best_delay $delay
+        }
+    }
+    return [list $best_delay $best_score]
+}
+
+proc block_clocks_off {tolerance} {
+    dict for {pin corners} [block_clock_offsets] {
+        if {[lindex [block_clock_delay $corners] 0] > $tolerance} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Buffers on each block clock pin that adds the delay above. The delay of a new buffer is measured
+# with placement estimates, as the difference it makes, and the buffer is made stronger while it
+# gives too much. The extracted parasitics are read again afterwards.
+proc trim_block_clocks {tolerance spef} {
+    set buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set offsets [block_clock_offsets]
+    report_block_offsets $offsets
+    set needed {}
+    dict for {pin corners} $offsets {
+        lassign [block_clock_delay $corners] delay score
+        puts [format "block clock: %s needs %.3f ns at the slow corner (score %.2f)" $pin $delay $score]
+        if {$delay > $tolerance} {
+            dict set needed $pin $delay
+        }
+    }
+    if {[dict size $needed] == 0} {
+        return 0
+    }
+    estimate_parasitics -placement
+    dict for {pin delay} $needed {
+        set start [lindex [dict get [dict get [block_clock_offsets] $pin] slow] 0]
+        set goal [expr {$start + $delay}]
+        set count 0
+        set offset $start
+        while {$goal - $offset > $tolerance && $count < 8} {
+            set name [string map {/ _} $pin]_balance
+            set inst [insert_buffer -load_pins [get_pins $pin] -buffer_cell [lindex $buffers 0] \
+                -buffer_name $name -net_name ${name}_net]
+            incr count
+            foreach master [lrange $buffers 1 end] {
+                estimate_parasitics -placement
+                if {[lindex [dict get [dict get [block_clock_offsets] $pin] slow] 0] <= $goal + $tolerance} {
+                    break
+                }
+                replace_cell $inst $master
+            }
+            estimate_parasitics -placement
+            set offset [lindex [dict get [dict get [block_clock_offsets] $pin] slow] 0]
+        }
+        puts [format "block clock: %s, %d buffers, %+.3f ns at the slow corner" $pin $count [expr {$offset - $start}]]
+    }
+    read_extracted $spef
+    return [dict size $needed]
+}

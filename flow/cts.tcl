@@ -35,10 +35,10 @@ foreach inst [instances_of RM_IHPSG13_*] {
 set macro_clock_pins [get_pins $macro_clock_pins]
 set_clock_latency -$macro_skew $macro_clock_pins
 
-# A hardened block's clock pin is reached this much later than its view's insertion delay asks.
-# The tree balances the view's latest register against the top's, so with no offset the slices'
-# registers came 0.21 to 0.23 ns ahead of the top's mean at the slow corner, which the top paid
-# for in hold cells.
+# A hardened block's clock pin is asked to come this much later than its view's insertion delay
+# alone would give. The offset brings every slice's register mean to or before the top's mean once
+# routed, and the ECO then trims each slice clock pin on its own (trim_block_clocks), since a tree
+# built on placement estimates puts them up to 0.2 ns from where routing does.
 set block_clock_pins {}
 foreach block $blocks {
     foreach inst [instances_of $block] {

@@ -5,15 +5,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set rules $platform/rcx_patterns.rules
 
 proc extract_and_read {name} {
-    global stage_dir rules
+    global stage_dir rules extracted
     extract_parasitics -ext_model_file $rules
-    write_spef $stage_dir/$name.spef
-    read_extracted $stage_dir/$name.spef
+    set extracted $stage_dir/$name.spef
+    write_spef $extracted
+    read_extracted $extracted
 }
 
 proc misses {} {
     return [expr {[worst_slack -max] < $::setup_margin || [worst_slack -min] < 0
-        || [limit_violations] > 0 || [llength [bare_ports]] > 0}]
+        || [limit_violations] > 0 || [llength [bare_ports]] > 0
+        || ([llength $::blocks] > 0 && [block_clocks_off $::clock_trim])}]
 }
 
 extract_and_read 10_eco.before
@@ -23,6 +25,9 @@ report_scenes 10_eco.before
 # Setup is repaired to 0.15 ns of slack, because sign-off timing read up to 0.11 ns less than the
 # flow on the same extracted top.
 set setup_margin 0.15
+# The slices' clock pins are trimmed here, on extracted wires, because the placement estimates
+# of the tree stage put a slice's registers up to 0.2 ns from where routing puts them.
+set clock_trim 0.015
 # Each round repairs on the extracted wires, legalizes the placement and routes again the nets
 # that the round touched.
 set round 0
@@ -31,6 +36,9 @@ while {[misses] && $round < 3} {
     puts "eco round $round: setup [format %.3f [worst_slack -max]], hold [format %.3f [worst_slack -min]],\
         limits [limit_violations], unbuffered ports [llength [bare_ports]]"
     global_route -start_incremental
+    if {[llength $blocks] > 0} {
+        trim_block_clocks $clock_trim $extracted
+    }
     buffer_bare_ports
     repair_design -cap_margin 15 -slew_margin 15
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
@@ -47,6 +55,9 @@ while {[misses] && $round < 3} {
 }
 puts "eco: $round rounds"
 
+if {[llength $blocks] > 0} {
+    report_block_offsets [block_clock_offsets]
+}
 check_antennas -report_file $stage_dir/reports/10_eco.antenna.txt
 report_scenes 10_eco
 save_stage 10_eco

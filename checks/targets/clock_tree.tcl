@@ -35,12 +35,15 @@ puts $report "corner $corner"
 set port [get_ports $clock]
 puts $report [format "port %s %.4f %.4f" $clock [get_property $port arrival_max_rise] [get_property $port slew_max_rise]]
 
-# Registers, macros and hardened blocks
+# Registers, macros and hardened blocks. Spare flops are left out, because their clock is tied.
 foreach pin $sinks {
     if {$clock ni [get_name [get_property $pin clocks]]} {
         continue
     }
     set cell [get_cells -of_objects $pin]
+    if {[string match spare_* [get_full_name $cell]]} {
+        continue
+    }
     set master [get_property $cell ref_name]
     set arrival [get_property $pin arrival_max_rise]
     if {[string match RM_IHPSG13_* $master]} {

@@ -5,6 +5,9 @@ TARGETS_SLICE ?= $(BUILD)/psw_slice
 TARGETS_TOP   ?= $(BUILD)/narita_psw
 TARGETS_CHECK := checks/targets/check_targets
 TARGETS_CLOCK_SCRIPT  := checks/targets/clock_tree.tcl
+TARGETS_WRAPPERS := $(sort $(wildcard rtl/common/psw_sram_*.sv))
+TARGETS_SUPPLY   ?= signoff/narita_psw.toml
+SUPPLY_FEEDS     := signoff/narita_psw.supply.toml
 
 TARGETS_SLICE_ROUTED := $(TARGETS_SLICE)/final/psw_slice
 TARGETS_TOP_ROUTED   := $(TARGETS_TOP)/final/narita_psw
@@ -37,9 +40,12 @@ $(TARGETS_DIR)/clock_narita_psw_%.txt: $(TARGETS_TOP_ROUTED).odb $(TARGETS_TOP_R
 
 TARGETS_CLOCK_REPORTS := $(foreach level,psw_slice narita_psw,$(foreach corner,slow fast,$(TARGETS_DIR)/clock_$(level)_$(corner).txt))
 
-# $(1) routed slice DEF, $(2) routed top DEF, $(3) slice netlist, $(4) top netlist
+# $(1) routed slice DEF, $(2) routed top DEF, $(3) slice netlist, $(4) top netlist, $(5) top sign-off
+# configuration with its feed points
 targets_command = $(TARGETS_CHECK) \
-    --slice-def $(1) --top-def $(2) --slice-netlist $(3) --top-netlist $(4) \
+    --slice-def $(1) --top-def $(2) --slice-netlist $(3) --top-netlist $(4) --supply-config $(5) \
+    --cell-library $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(targets_cell_corner_slow).lib \
+    --wrappers $(TARGETS_WRAPPERS) \
     --slice-placed-def $(TARGETS_SLICE)/6_detail_place.def --top-placed-def $(TARGETS_TOP)/6_detail_place.def \
     --slice-lef $(TARGETS_SLICE_ROUTED).lef \
     --slice-clock $(TARGETS_DIR)/clock_psw_slice_slow.txt $(TARGETS_DIR)/clock_psw_slice_fast.txt \
@@ -52,10 +58,12 @@ targets_command = $(TARGETS_CHECK) \
 .PHONY: targets targets-fault
 
 targets: $(TARGETS_CLOCK_REPORTS) $(TARGETS_SLICE_ROUTED).def $(TARGETS_TOP_ROUTED).def $(TARGETS_SLICE_ROUTED).v $(TARGETS_TOP_ROUTED).v
-	$(call targets_command,$(TARGETS_SLICE_ROUTED).def,$(TARGETS_TOP_ROUTED).def,$(TARGETS_SLICE_ROUTED).v,$(TARGETS_TOP_ROUTED).v)
+	$(call targets_command,$(TARGETS_SLICE_ROUTED).def,$(TARGETS_TOP_ROUTED).def,$(TARGETS_SLICE_ROUTED).v,$(TARGETS_TOP_ROUTED).v,$(TARGETS_SUPPLY))
 
-# The check on two faulty copies: the top DEF with slice 2 moved 5 um east, and the slice netlist
-# with chain 1 cut at its scan input. It passes only when the check fails and names both faults.
+# The check on faulty copies: the top DEF with slice 2 moved 5 um east, the slice netlist with chain 1
+# cut at its scan input and an AND gate between the first A_DOUT bit and its register, and the top's
+# feed points with the first moved 40 um east. It passes only when the check fails and names every
+# fault.
 TARGETS_FAULT := $(TARGETS_DIR)/fault
 
 targets-fault: $(TARGETS_CLOCK_REPORTS) $(TARGETS_SLICE_ROUTED).def $(TARGETS_TOP_ROUTED).def $(TARGETS_SLICE_ROUTED).v $(TARGETS_TOP_ROUTED).v
@@ -65,10 +73,27 @@ targets-fault: $(TARGETS_CLOCK_REPORTS) $(TARGETS_SLICE_ROUTED).def $(TARGETS_TO
 	         x = substr($$0, RSTART + 2, RLENGTH - 3) + 5 * unit; \
 	         $$0 = substr($$0, 1, RSTART + 1) x substr($$0, RSTART + RLENGTH - 1) } { print }' \
 	    $(TARGETS_TOP_ROUTED).def > $(TARGETS_FAULT)/narita_psw.def
-	sed 's/(scan_in\[1\])/(1'"'"'b0)/' $(TARGETS_SLICE_ROUTED).v > $(TARGETS_FAULT)/psw_slice.v
-	@! $(call targets_command,$(TARGETS_SLICE_ROUTED).def,$(TARGETS_FAULT)/narita_psw.def,$(TARGETS_FAULT)/psw_slice.v,$(TARGETS_TOP_ROUTED).v) \
+	sed 's/(scan_in\[1\])/(1'"'"'b0)/' $(TARGETS_SLICE_ROUTED).v \
+	| awk '!done && match($$0, /\.A_DOUT\(\{[^,]+,/) { \
+	           bit = substr($$0, RSTART + 9, RLENGTH - 10); \
+	           $$0 = substr($$0, 1, RSTART + 8) "fault_dout," substr($$0, RSTART + RLENGTH); done = 1 } \
+	       /^endmodule/ { print " wire fault_dout;"; print " sg13g2_and2_1 fault_and (.A(fault_dout), .B(scan_en), .X(" bit "));" } \
+	       { print }' > $(TARGETS_FAULT)/psw_slice.v
+	awk '!moved && match($$0, /^  \["TopMetal2", [0-9.]+,/) { \
+	         x = substr($$0, RSTART + 15, RLENGTH - 16) + 40; \
+	         $$0 = sprintf("  [\"TopMetal2\", %.2f,%s", x, substr($$0, RSTART + RLENGTH)); moved = 1 } { print }' \
+	    $(SUPPLY_FEEDS) > $(TARGETS_FAULT)/narita_psw.supply.toml
+	sed 's#"$(SUPPLY_FEEDS)"#"$(TARGETS_FAULT)/narita_psw.supply.toml"#' $(TARGETS_SUPPLY) > $(TARGETS_FAULT)/narita_psw.toml
+	@! $(call targets_command,$(TARGETS_SLICE_ROUTED).def,$(TARGETS_FAULT)/narita_psw.def,$(TARGETS_FAULT)/psw_slice.v,$(TARGETS_TOP_ROUTED).v,$(TARGETS_FAULT)/narita_psw.toml) \
 	    > $(TARGETS_FAULT)/check.txt 2>&1 || { cat $(TARGETS_FAULT)/check.txt; echo "targets-fault: the check passed on faulty inputs"; exit 1; }
 	@grep '^FAIL' $(TARGETS_FAULT)/check.txt
-	@grep -q '^FAIL channel_1 ' $(TARGETS_FAULT)/check.txt && grep -q '^FAIL chains_slice_netlist ' $(TARGETS_FAULT)/check.txt \
-	    || { echo "targets-fault: the expected items did not fail, see $(TARGETS_FAULT)/check.txt"; exit 1; }
-	@echo "targets-fault: the check failed on both faults, as it should"
+	@for expected in 'channel_1 ' 'chains_slice_netlist ' 'macro_read_data psw_slice ' 'supply_feeds VDD: '; do \
+	    grep -q "^FAIL $$expected" $(TARGETS_FAULT)/check.txt \
+	        || { echo "targets-fault: $$expected did not fail, see $(TARGETS_FAULT)/check.txt"; exit 1; }; \
+	done
+	@echo "targets-fault: the check failed on every fault, as it should"
+
+# The top's feed points, 1 um inside each end of its TopMetal2 straps, from the routed top DEF
+.PHONY: supply-feeds
+supply-feeds: $(TARGETS_TOP_ROUTED).def
+	scripts/supply_feeds $< $(SUPPLY_FEEDS)

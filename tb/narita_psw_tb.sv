@@ -443,12 +443,27 @@ module narita_psw_tb;
     if (status.bist_done !== 1'b0)
       report_error("bist: bist_done set after a core reset, so the run started again");
 
-    // A core reset during a run ends it without a result
-    u_ring.write_config(cfg, 1);
-    u_ring.wait_request_done(40, status);
-    repeat (3000) @(negedge core_clk);
-    core_reset(8);
-    release_cycle = core_cycle;
+    // A core reset during a run with failing macros ends it without a result. The faults in slice
+    // 0's source buffer and half bank show in the first read element, so their fail bits are set
+    // when the reset comes, 300 or 301 cycles after the source buffer's A_BIST_EN rose, which
+    // puts one of the two resets just after a read of that buffer.
+    for (int delay = 300; delay <= 301; delay++) begin
+      sram_faults = '{sram_fault(7, 3, 12, FAULT_STUCK_AT_1, 0), sram_fault(6, 9, 50, FAULT_STUCK_AT_1, 0)};
+      sram_faults_on = 1;
+      u_ring.write_config(cfg, 1);
+      update_cycle = u_ring.update_time;
+      while (bist_enable_cycle[7] < update_cycle)
+        @(negedge core_clk);
+      while (core_cycle < bist_enable_cycle[7] + delay)
+        @(negedge core_clk);
+      core_reset(8);
+      release_cycle = core_cycle;
+      sram_faults_on = 0;
+      u_ring.wait_request_done(40, status);
+      if (status.bist_done !== 1'b0 || status.bist_fail !== '0 || status.bist_cycles !== '0)
+        report_error($sformatf("bist: done %b, fail bits 0x%05h, %0d cycles after a core reset in a failing run",
+                               status.bist_done, status.bist_fail, status.bist_cycles));
+    end
     frame = queue_frame(cfg, texture_scene(seed + 3, -4, 12, 2), 0);
     wait_frames(60000);
     if (sof_accept_frame != frame || sof_accept_cycle - release_cycle > run_cycles / 2)

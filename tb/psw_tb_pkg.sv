@@ -86,6 +86,9 @@ package psw_tb_pkg;
   int sram_fault_reads[MACROS] = '{default: 0};
   int sram_models[MACROS] = '{default: 0};
 
+  // Core cycle of the last rising A_BIST_EN at each macro
+  longint bist_enable_cycle[MACROS] = '{default: -1};
+
   // Fail-bit number of a macro model from its instance path, or -1
   function automatic int text_end(string text, string key);
     for (int i = 0; i + key.len() <= text.len(); i++)

@@ -119,6 +119,8 @@ module psw_sram_model #(
       else if (switch_before && access_now)
         $error("SRAM model %m: access in the cycle after an A_BIST_EN change");
     end
+    if (A_BIST_EN === 1'b1 && bist_en_before !== 1'b1 && macro_number >= 0)
+      psw_tb_pkg::bist_enable_cycle[macro_number] = psw_tb_pkg::core_cycle;
     bist_en_before = A_BIST_EN;
     access_before = access_now;
     switch_before = switch_now;

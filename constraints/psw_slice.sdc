@@ -50,33 +50,35 @@ set_load 0.020 [all_outputs]
 # Port budgets
 # Every slice port is registered on both sides, and the top's port bank for each slice sits directly
 # north of it. Each budget is the top's share of the boundary path, the longest of the four
-# placements in the placed top, rounded up to 0.1 ns. For a slice input that share is the arrival at
-# the pin, and for an output it is the wire, gating and setup behind the pin in the top. The ready
-# and valid outputs carry the most, because in the top's skid buffer each one sets the load enable
-# of every data flop of its channel, and the core reset's pipeline flop also resets the whole port
-# bank, which spans the slice's width. flow/slice_budgets.tcl measures the shares on the placed top
-# and fails when one exceeds its budget.
+# placements in the placed top and in two routed builds of the new outline, plus 0.2 ns, rounded
+# up to 0.1 ns. Routing and the top's hold repair add up to 1.5 ns to the placed share of an
+# output, and the routed share of one port moved by up to 0.5 ns between the two builds. For a slice input that
+# share is the arrival at the pin, and for an output it is the wire, gating and setup behind the
+# pin in the top. The ready and valid outputs carry the most, because in the top's skid buffer
+# each one sets the load enable of every data flop of its channel. flow/slice_budgets.tcl measures
+# the shares on the placed top and fails when one exceeds its budget, and scripts/slice_shares.tcl
+# measures them on the routed top for the budget document.
 set outside [at_mean_arrival $clock]
 set input_budgets {
-    core_rst_n                          2.9
-    {blk_valid blk_last blk_data[*]}    1.1
-    {cand_valid cand_data[*]}           1.2
-    wreq_ready                          0.6
-    {wfill_valid wfill_sel[*] wfill_addr[*] wfill_data[*]} 0.9
-    wdone                               0.9
-    mv_ready                            0.7
-    {cfg_width[*] cfg_height[*]}        0.8
-    bist_start                          1.1
+    core_rst_n                          2.5
+    {blk_valid blk_last blk_data[*]}    1.2
+    {cand_valid cand_data[*]}           1.3
+    wreq_ready                          1.0
+    {wfill_valid wfill_sel[*] wfill_addr[*] wfill_data[*]} 1.1
+    wdone                               1.1
+    mv_ready                            1.1
+    {cfg_width[*] cfg_height[*]}        1.1
+    bist_start                          0.9
 }
 set output_budgets {
-    blk_ready                           5.9
-    cand_ready                          4.0
-    wreq_valid                          3.0
-    wreq_data[*]                        1.8
-    mv_valid                            4.9
-    mv_data[*]                          2.1
-    bist_done                           0.7
-    bist_fail[*]                        0.7
+    blk_ready                           6.8
+    cand_ready                          5.5
+    wreq_valid                          4.3
+    wreq_data[*]                        2.7
+    mv_valid                            5.9
+    mv_data[*]                          2.6
+    bist_done                           2.1
+    bist_fail[*]                        2.1
 }
 set inputs  [get_ports [concat {*}[dict keys $input_budgets]]]
 set outputs [get_ports [concat {*}[dict keys $output_budgets]]]

@@ -354,20 +354,54 @@ proc block_clock_delay {corners} {
 
 proc block_clocks_off {tolerance} {
     dict for {pin corners} [block_clock_offsets] {
-        if {[lindex [block_clock_delay $corners] 0] > $tolerance} {
+        if {[lindex [block_clock_delay $corners] 0] > $tolerance || [block_clock_score $corners] > 0.8} {
             return 1
         }
     }
     return 0
 }
 
-# Buffers on each block clock pin that adds the delay above. The delay of a new buffer is measured
-# with placement estimates, as the difference it makes, and the buffer is made stronger while it
-# gives too much. The extracted parasitics are read again afterwards.
+proc block_clock_score {corners} {
+    set score 0.0
+    foreach corner {slow fast} {
+        lassign [dict get $corners $corner] offset low high
+        set score [expr {max($score, abs($offset - ($low + $high) / 2) / (($high - $low) / 2))}]
+    }
+    return $score
+}
+
+# Trimming a block clock pin. A pin that already has balance buffers gets the size of each that
+# sets its registers nearest the middle of the top's window, judged on the extracted wires, which
+# a change of size leaves valid. A pin that still needs more delay than the tolerance gets one new
+# buffer a round, sized on placement estimates, which read its delay short, so the next round's
+# sizing corrects what those estimates miss. The extracted parasitics are read again afterwards.
 proc trim_block_clocks {tolerance spef} {
     set buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    set block [ord::get_db_block]
     set offsets [block_clock_offsets]
     report_block_offsets $offsets
+    dict for {pin corners} $offsets {
+        set prefix [string map {/ _} $pin]_balance
+        foreach inst [$block getInsts] {
+            if {![string match $prefix* [$inst getName]]} {
+                continue
+            }
+            set name [$inst getName]
+            set best_master [[$inst getMaster] getName]
+            set best_score [block_clock_score [dict get [block_clock_offsets] $pin]]
+            foreach master $buffers {
+                replace_cell [get_cells $name] $master
+                set score [block_clock_score [dict get [block_clock_offsets] $pin]]
+                if {$score < $best_score - 0.01} {
+                    set best_score $score
+                    set best_master $master
+                }
+            }
+            replace_cell [get_cells $name] $best_master
+            puts [format "block clock: %s sized %s (score %.2f)" $name $best_master $best_score]
+        }
+    }
+    set offsets [block_clock_offsets]
     set needed {}
     dict for {pin corners} $offsets {
         lassign [block_clock_delay $corners] delay score
@@ -383,25 +417,96 @@ proc trim_block_clocks {tolerance spef} {
     dict for {pin delay} $needed {
         set start [lindex [dict get [dict get [block_clock_offsets] $pin] slow] 0]
         set goal [expr {$start + $delay}]
-        set count 0
-        set offset $start
-        while {$goal - $offset > $tolerance && $count < 8} {
-            set name [string map {/ _} $pin]_balance
-            set inst [insert_buffer -load_pins [get_pins $pin] -buffer_cell [lindex $buffers 0] \
-                -buffer_name $name -net_name ${name}_net]
-            incr count
-            foreach master [lrange $buffers 1 end] {
-                estimate_parasitics -placement
-                if {[lindex [dict get [dict get [block_clock_offsets] $pin] slow] 0] <= $goal + $tolerance} {
-                    break
-                }
-                replace_cell $inst $master
-            }
+        set name [string map {/ _} $pin]_balance
+        set inst [insert_buffer -load_pins [get_pins $pin] -buffer_cell [lindex $buffers 0] \
+            -buffer_name $name -net_name ${name}_net]
+        foreach master [lrange $buffers 1 end] {
             estimate_parasitics -placement
-            set offset [lindex [dict get [dict get [block_clock_offsets] $pin] slow] 0]
+            if {[lindex [dict get [dict get [block_clock_offsets] $pin] slow] 0] <= $goal + $tolerance} {
+                break
+            }
+            replace_cell $inst $master
         }
-        puts [format "block clock: %s, %d buffers, %+.3f ns at the slow corner" $pin $count [expr {$offset - $start}]]
+        estimate_parasitics -placement
+        set offset [lindex [dict get [dict get [block_clock_offsets] $pin] slow] 0]
+        puts [format "block clock: %s, one buffer, %+.3f ns at the slow corner" $pin [expr {$offset - $start}]]
     }
     read_extracted $spef
     return [dict size $needed]
+}
+
+# SRAM clock trim
+# Each SRAM is clocked about 0.6 ns before the registers. Routing can make a macro's clock wire
+# longer than the tree stage estimated, so a macro that comes out more than the tolerance late
+# loses the last buffer before its clock pins, where that buffer drives nothing else.
+proc macro_clock_offsets {} {
+    set clock [get_name [lindex [all_clocks] 0]]
+    set pins [dict get [::clock_arrival::sinks $clock] func_slow]
+    set registers {}
+    set macro_pins {}
+    dict for {pin time} $pins {
+        if {[string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            if {[get_name $pin] eq "A_CLK"} {
+                lappend macro_pins [get_full_name $pin] $time
+            }
+        } else {
+            lappend registers $time
+        }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+    set offsets {}
+    foreach {pin time} $macro_pins {
+        dict set offsets $pin [expr {$time - $mean}]
+    }
+    return $offsets
+}
+
+proc macro_clocks_late {skew tolerance} {
+    dict for {pin offset} [macro_clock_offsets] {
+        if {$offset > -$skew + $tolerance} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc trim_macro_clocks {skew tolerance} {
+    set block [ord::get_db_block]
+    set count 0
+    dict for {pin offset} [macro_clock_offsets] {
+        if {$offset <= -$skew + $tolerance} {
+            continue
+        }
+        set macro [$block findInst [file dirname $pin]]
+        set net [[$macro findITerm A_CLK] getNet]
+        set driver {}
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                lappend loads $iterm
+            }
+        }
+        set others 0
+        foreach iterm $loads {
+            if {[$iterm getInst] ne $macro} {
+                incr others
+            }
+        }
+        if {$driver eq {} || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || $others > 0} {
+            puts [format "macro clock: %s %+.3f ns, no buffer of its own to take out" $pin $offset]
+            continue
+        }
+        set upstream [[$driver findITerm A] getNet]
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $upstream
+        }
+        puts [format "macro clock: %s %+.3f ns, buffer %s taken out" $pin $offset [$driver getName]]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        incr count
+    }
+    return $count
 }

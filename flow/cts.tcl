@@ -35,30 +35,16 @@ foreach inst [instances_of RM_IHPSG13_*] {
 set macro_clock_pins [get_pins $macro_clock_pins]
 set_clock_latency -$macro_skew $macro_clock_pins
 
-# A hardened block's clock pin is asked to come this much later than its view's insertion delay
-# alone would give. The offset brings every slice's register mean to or before the top's mean once
-# routed, and the ECO then trims each slice clock pin on its own (trim_block_clocks), since a tree
-# built on placement estimates puts them up to 0.2 ns from where routing does.
-set block_clock_pins {}
-foreach block $blocks {
-    foreach inst [instances_of $block] {
-        lappend block_clock_pins [$inst getName]/core_clk
-    }
-}
-if {[llength $block_clock_pins] > 0} {
-    set block_skew 0.2
-    set block_clock_pins [get_pins $block_clock_pins]
-    set_clock_latency $block_skew $block_clock_pins
-}
+# The tree balances a hardened block's clock pin by its view's insertion delay alone. The ECO then
+# adds delay on each slice clock pin on its own (trim_block_clocks), since a tree built on
+# placement estimates puts the slices' registers up to 0.2 ns from where routing does, and the
+# trim can only add delay.
 
 # Tree
 # The kit's fanout limit of 8 holds on clock nets too, so clusters of leaves stay at 8.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 clock_tree_synthesis -sink_clustering_size 8 -root_buf sg13g2_buf_16 -buf_list $clock_buffers {*}[tool_option cts]
 unset_clock_latency $macro_clock_pins
-if {[llength $block_clock_pins] > 0} {
-    unset_clock_latency $block_clock_pins
-}
 report_cts -out_file $stage_dir/reports/7_cts.tree.txt
 
 reread_constraints

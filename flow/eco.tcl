@@ -15,7 +15,8 @@ proc extract_and_read {name} {
 proc misses {} {
     return [expr {[worst_slack -max] < $::setup_margin || [worst_slack -min] < 0
         || [limit_violations] > 0 || [llength [bare_ports]] > 0
-        || ([llength $::blocks] > 0 && [block_clocks_off $::clock_trim])}]
+        || ([llength $::blocks] > 0 && [block_clocks_off $::clock_trim])
+        || [macro_clocks_late $::macro_skew $::macro_tolerance]}]
 }
 
 extract_and_read 10_eco.before
@@ -26,8 +27,12 @@ report_scenes 10_eco.before
 # flow on the same extracted top.
 set setup_margin 0.15
 # The slices' clock pins are trimmed here, on extracted wires, because the placement estimates
-# of the tree stage put a slice's registers up to 0.2 ns from where routing puts them.
-set clock_trim 0.015
+# of the tree stage put a slice's registers up to 0.2 ns from where routing puts them. One buffer
+# on a slice clock pin adds about 0.1 ns at the slow corner, so less than half of that is left.
+set clock_trim 0.05
+# An SRAM's clock may come up to this much later than the designed 0.6 ns ahead of the registers.
+set macro_skew 0.6
+set macro_tolerance 0.07
 # Each round repairs on the extracted wires, legalizes the placement and routes again the nets
 # that the round touched.
 set round 0
@@ -36,6 +41,7 @@ while {[misses] && $round < 3} {
     puts "eco round $round: setup [format %.3f [worst_slack -max]], hold [format %.3f [worst_slack -min]],\
         limits [limit_violations], unbuffered ports [llength [bare_ports]]"
     global_route -start_incremental
+    trim_macro_clocks $macro_skew $macro_tolerance
     if {[llength $blocks] > 0} {
         trim_block_clocks $clock_trim $extracted
     }

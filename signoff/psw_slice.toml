@@ -19,92 +19,92 @@ sdc = ["constraints/psw_slice_bist.sdc"]
 name = "shift"
 sdc = ["constraints/psw_slice_shift.sdc"]
 
-# Slice port budgets in func and bist, set from the placed top (runs/slice_budgets.rst);
+# Slice port budgets in func and bist, set from the placed and the routed top (doc/slice_budgets.rst);
 # every port in shift, and the test pins, at 40% of the clock period
 [[timing.port]]
 name = ["core_rst_n"]
 modes = ["func", "bist"]
-input_ns = [0.0, 2.9]
+input_ns = [0.0, 2.5]
 
 [[timing.port]]
 name = ["blk_valid", "blk_last", "blk_data*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 1.1]
+input_ns = [0.0, 1.2]
 
 [[timing.port]]
 name = ["cand_valid", "cand_data*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 1.2]
+input_ns = [0.0, 1.3]
 
 [[timing.port]]
 name = ["wreq_ready"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.6]
+input_ns = [0.0, 1.0]
 
 [[timing.port]]
 name = ["wfill_*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.9]
+input_ns = [0.0, 1.1]
 
 [[timing.port]]
 name = ["wdone"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.9]
+input_ns = [0.0, 1.1]
 
 [[timing.port]]
 name = ["mv_ready"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.7]
+input_ns = [0.0, 1.1]
 
 [[timing.port]]
 name = ["cfg_*"]
 modes = ["func", "bist"]
-input_ns = [0.0, 0.8]
+input_ns = [0.0, 1.1]
 
 [[timing.port]]
 name = ["bist_start"]
 modes = ["func", "bist"]
-input_ns = [0.0, 1.1]
+input_ns = [0.0, 0.9]
 
 [[timing.port]]
 name = ["blk_ready"]
 modes = ["func", "bist"]
-output_ns = [0.0, 5.9]
+output_ns = [0.0, 6.8]
 
 [[timing.port]]
 name = ["cand_ready"]
 modes = ["func", "bist"]
-output_ns = [0.0, 4.0]
+output_ns = [0.0, 5.5]
 
 [[timing.port]]
 name = ["wreq_valid"]
 modes = ["func", "bist"]
-output_ns = [0.0, 3.0]
+output_ns = [0.0, 4.3]
 
 [[timing.port]]
 name = ["wreq_data*"]
 modes = ["func", "bist"]
-output_ns = [0.0, 1.8]
+output_ns = [0.0, 2.7]
 
 [[timing.port]]
 name = ["mv_valid"]
 modes = ["func", "bist"]
-output_ns = [0.0, 4.9]
+output_ns = [0.0, 5.9]
 
 [[timing.port]]
 name = ["mv_data*"]
 modes = ["func", "bist"]
-output_ns = [0.0, 2.1]
+output_ns = [0.0, 2.6]
 
 [[timing.port]]
 name = ["bist_done"]
 modes = ["func", "bist"]
-output_ns = [0.0, 0.7]
+output_ns = [0.0, 2.1]
 
 [[timing.port]]
 name = ["bist_fail*"]
 modes = ["func", "bist"]
-output_ns = [0.0, 0.7]
+output_ns = [0.0, 2.1]
 
 [[timing.port]]
 name = ["*"]

@@ -193,3 +193,49 @@ Second review
      - medium
      - The ring clears ``bist_start`` in the shadow when the core acknowledges it.
      - Testbench run ``bist``, with a core reset after the run (passed)
+
+Mutant survivors
+================
+
+The sign-off command plants 30 mutants in each level's RTL and runs the testbench on each. Five
+survive in the slice, against the 26 of 30 that its bar asks for, and three survive in the top,
+which is above its bar. Each slice survivor has a test that drives the design into the state that
+the mutant changes, and each stays listed in ``signoff/pending`` with the reason why no port can
+show it. The runs are the slice's and the top's mutant draws of run R13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 36 26
+
+   * - Mutant
+     - Change
+     - Why no port shows it
+     - Test that reaches it
+   * - slice 2
+     - An extra write to one half-row flop group of source buffer half 0 at beat 16
+     - Beat 18 of the same block always overwrites it before the half is marked full. A half is
+       read only once beat 31 has filled it, and the top ends every block after 32 beats.
+     - Every block of every testbench run, and the reset runs, which start a block anew after a
+       core reset
+   * - slice 5
+     - The best-position check ignores a search clear
+     - A clear is registered from a launch, a launch needs an idle search, and the search goes idle
+       only after its last finish, so a clear comes at least five cycles after a finish. The
+       smallest gap over all ten testbench runs was exactly five cycles.
+     - Every search of the workload run and the frame-edge runs
+   * - slice 14
+     - The slice's ``bist_fail`` register loses its reset
+     - It differs only from the reset's assertion to the next clock edge, when it loads the
+       already cleared collar bits. Its only reader, the port bank's register, is reset at the same
+       instant, and the slice's ``bist_fail`` has a meaning only while ``bist_done`` is 1.
+     - Testbench run ``bist``, core resets 300 and 301 cycles into a failing BIST run
+   * - slice 22
+     - The search sequencer's ``run_band_iy`` loses its reset
+     - Equivalent at the sequencer's ports: an equivalence proof of the module with and without the
+       reset passes, while the command's own prover gave up after eight frames.
+     - Testbench runs ``resets`` and ``bist``, which reset the core with ``run_band_iy`` at 10
+   * - slice 30
+     - The source collar's ``access_read`` loses its reset
+     - The first clock edge in reset loads it with 0, because its inputs are reset, and its only
+       reader is held in reset. Every core reset spans at least eight clock cycles.
+     - Testbench run ``bist``, a core reset just after a source-buffer read

@@ -65,13 +65,28 @@ def read_report_slack(path):
     return found
 
 
+# The spare cells' outputs are left open, so they drive no wire to annotate.
+SPARE_OUTPUT = re.compile(r"(.+/)?spare_\d+_\w+/\w+")
+
+
 def read_annotation(path):
-    text = "\n".join(read_lines(path))
+    lines = read_lines(path)
+    text = "\n".join(lines)
     bare = re.search(r"Found (\d+) unannotated drivers", text)
     partial = re.search(r"Found (\d+) partially unannotated drivers", text)
     if not bare or not partial:
         raise Unreadable("cannot read the annotation counts in " + path)
-    return int(bare.group(1)), int(partial.group(1))
+    start = next(index for index, line in enumerate(lines) if "unannotated drivers" in line)
+    listed = []
+    for line in lines[start + 1:]:
+        if "partially unannotated drivers" in line:
+            break
+        if line.strip():
+            listed.append(line.strip())
+    if len(listed) != int(bare.group(1)):
+        raise Unreadable("%s lists %d unannotated drivers, not %s" % (path, len(listed), bare.group(1)))
+    spares = sum(1 for name in listed if SPARE_OUTPUT.fullmatch(name))
+    return int(bare.group(1)) - spares, int(partial.group(1))
 
 
 def read_crossing(path):

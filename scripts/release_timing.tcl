@@ -69,6 +69,28 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     exit 1
 }
 
+# The spare cells' outputs are left open, so they drive no wire to annotate.
+set listed 0
+set spares 0
+set in_list 0
+foreach line [split $annotation \n] {
+    if {[string match "*partially unannotated drivers*" $line]} {
+        set in_list 0
+    } elseif {[string match "*unannotated drivers*" $line]} {
+        set in_list 1
+    } elseif {$in_list && [string trim $line] ne ""} {
+        incr listed
+        if {[regexp {^(.+/)?spare_\d+_\w+/\w+$} [string trim $line]]} {
+            incr spares
+        }
+    }
+}
+if {$listed != $unannotated} {
+    puts "FAIL release_timing the timer lists $listed unannotated drivers, not $unannotated"
+    exit 1
+}
+set unannotated [expr {$unannotated - $spares}]
+
 # Worst slack of each side over every path group
 proc worst {side} {
     set worst {}

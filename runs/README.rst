@@ -10,30 +10,34 @@ router's total over every layer, and DRC the detailed router's count. Area is th
 macro area, with the utilization as the specification defines it (slice: over the slice outline,
 top: the top's own cells and the band macros over the band).
 
-===  ==========  =================  ============  ========  ========  =========  ========  ===  ==========  ===========
-Run  Level       Outline (um)       Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)  Utilization
-===  ==========  =================  ============  ========  ========  =========  ========  ===  ==========  ===========
-R1   psw_slice   917.28 x 1406.16   detail place  +1.87     0.00      -0.52      not kept  n/a  890,874     69.1%
-R1   narita_psw  3778.56 x 1890.00  detail place  -0.21     -0.67     -0.67      not kept  n/a  1,514,586   85.5%
-R2   psw_slice   1070.40 x 1515.78  detail place  +1.58     0.00      -0.66      0         n/a  843,700     52.0%
-R3   narita_psw  4392.96 x 2196.48  detail place  +0.19     0.00      -0.68      0         n/a  1,510,785   51.7%
-R4   narita_psw  4392.96 x 2196.48  detail place  +0.84     0.00      -0.63      not kept  n/a  1,508,729   51.6%
-R5   psw_slice   1070.88 x 1515.78  detail place  +1.46     0.00      -0.54      not kept  n/a  845,257     52.1%
-R5   narita_psw  4392.96 x 2196.48  detail place  +1.13     0.00      -0.63      not kept  n/a  1,513,198   51.8%
-R6   psw_slice   1070.88 x 1515.78  detail place  +1.74     0.00      -0.54      0         n/a  844,854     52.0%
-R6   narita_psw  4392.96 x 2196.48  detail place  +0.97     0.00      -0.63      0         n/a  1,515,080   51.8%
-R7   psw_slice   1070.88 x 1515.78  detail place  +1.74     0.00      -0.54      0         n/a  844,854     52.0%
-R7   narita_psw  4392.96 x 2196.48  detail place  +0.97     0.00      -0.63      0         n/a  1,513,175   51.8%
-R8   narita_psw  4392.96 x 2196.48  detail place  +1.09     0.00      -0.64      0         n/a  1,509,969   51.6%
-R9   psw_slice   1070.88 x 1515.78  detail place  +1.74     0.00      -0.54      0         n/a  844,854     52.0%
-R9   narita_psw  4392.96 x 2196.48  detail place  +0.21     0.00      -0.63      0         n/a  1,509,775   51.6%
-R10  psw_slice   1070.88 x 1515.78  detail place  +1.74     0.00      -0.54      0         n/a  844,854     52.0%
-R10  narita_psw  4392.96 x 2196.48  detail place  +0.24     0.00      -0.68      0         n/a  n/a         51.7%
-R11  psw_slice   1070.88 x 1515.78  routed, GDS   +1.67     0.00      +0.05      0         0    877,508     n/a
-R11  narita_psw  4392.96 x 2196.48  routed, GDS   +0.20     0.00      +0.08      0         0    n/a         n/a
-R12  psw_slice   1070.88 x 1515.78  routed, GDS   +1.70     0.00      +0.03      0         0    884,270     54.5%
-R12  narita_psw  4392.96 x 2196.48  routed, GDS   +0.17     0.00      +0.06      0         0    n/a         55.4%
-===  ==========  =================  ============  ========  ========  =========  ========  ===  ==========  ===========
+====  ==========  =================  ============  ========  ========  =========  ========  ===  ==========  ===========
+Run   Level       Outline (um)       Stage         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DRC  Area (um2)  Utilization
+====  ==========  =================  ============  ========  ========  =========  ========  ===  ==========  ===========
+R1    psw_slice   917.28 x 1406.16   detail place  +1.87     0.00      -0.52      not kept  n/a  890,874     69.1%
+R1    narita_psw  3778.56 x 1890.00  detail place  -0.21     -0.67     -0.67      not kept  n/a  1,514,586   85.5%
+R2    psw_slice   1070.40 x 1515.78  detail place  +1.58     0.00      -0.66      0         n/a  843,700     52.0%
+R3    narita_psw  4392.96 x 2196.48  detail place  +0.19     0.00      -0.68      0         n/a  1,510,785   51.7%
+R4    narita_psw  4392.96 x 2196.48  detail place  +0.84     0.00      -0.63      not kept  n/a  1,508,729   51.6%
+R5    psw_slice   1070.88 x 1515.78  detail place  +1.46     0.00      -0.54      not kept  n/a  845,257     52.1%
+R5    narita_psw  4392.96 x 2196.48  detail place  +1.13     0.00      -0.63      not kept  n/a  1,513,198   51.8%
+R6    psw_slice   1070.88 x 1515.78  detail place  +1.74     0.00      -0.54      0         n/a  844,854     52.0%
+R6    narita_psw  4392.96 x 2196.48  detail place  +0.97     0.00      -0.63      0         n/a  1,515,080   51.8%
+R7    psw_slice   1070.88 x 1515.78  detail place  +1.74     0.00      -0.54      0         n/a  844,854     52.0%
+R7    narita_psw  4392.96 x 2196.48  detail place  +0.97     0.00      -0.63      0         n/a  1,513,175   51.8%
+R8    narita_psw  4392.96 x 2196.48  detail place  +1.09     0.00      -0.64      0         n/a  1,509,969   51.6%
+R9    psw_slice   1070.88 x 1515.78  detail place  +1.74     0.00      -0.54      0         n/a  844,854     52.0%
+R9    narita_psw  4392.96 x 2196.48  detail place  +0.21     0.00      -0.63      0         n/a  1,509,775   51.6%
+R10   psw_slice   1070.88 x 1515.78  detail place  +1.74     0.00      -0.54      0         n/a  844,854     52.0%
+R10   narita_psw  4392.96 x 2196.48  detail place  +0.24     0.00      -0.68      0         n/a  n/a         51.7%
+R11   psw_slice   1070.88 x 1515.78  routed, GDS   +1.67     0.00      +0.05      0         0    877,508     n/a
+R11   narita_psw  4392.96 x 2196.48  routed, GDS   +0.20     0.00      +0.08      0         0    n/a         n/a
+R12   psw_slice   1070.88 x 1515.78  routed, GDS   +1.70     0.00      +0.03      0         0    884,270     54.5%
+R12   narita_psw  4392.96 x 2196.48  routed, GDS   +0.17     0.00      +0.06      0         0    n/a         55.4%
+R13a  psw_slice   1101.12 x 1549.80  routed, GDS   +1.60     0.00      +0.03      n/a       0    n/a         52.3%
+R13a  narita_psw  4513.92 x 2256.96  routed, GDS   +0.15     0.00      +0.07      n/a       0    n/a         52.1%
+R13   psw_slice   1101.12 x 1549.80  routed, GDS   +0.78     0.00      +0.07      3         0    882,860     51.7%
+R13   narita_psw  4513.92 x 2256.96  routed, GDS   +0.17     0.00      +0.04      1,461     0    n/a         51.9%
+====  ==========  =================  ============  ========  ========  =========  ========  ===  ==========  ===========
 
 R1 is the first placement of both levels, at 128 absolute-difference units and the outline of the
 plan. The top RTL did not elaborate then, so R1's top was built from a copy of it with its port names
@@ -59,6 +63,12 @@ R12 is the first full pass (``first_full_pass.rst``): sign-off-scaled extraction
 slew bound in repair, station regions clear of the port banks, chains ending on reset flops and the
 top's tree offset at the slice clock pins. Its utilization is read after the tree and repair.
 
+R13a  is the first build on the outline sized from R12's routed areas, with spare cells, and R13 the
+closure build (``closure.rst``): slice port budgets from the routed top, and the ECO's trims of the
+slice clock pins and of a late SRAM clock. From R13 on, the overflow column gives the global
+router's final total over the adjusted capacity. Every edge in it still had free tracks
+(``GRT-9010 ... all have free tracks``), and the detailed router ended with no violation.
+
 The records below explain the runs that decided something.
 
 ================================ ==================================================================
@@ -76,4 +86,6 @@ Record                           Decision
 ``signoff_excerpts.rst``         the sign-off command's lines from CI's test command
 ``first_route.rst``              the first clock trees, routing and GDS, and the first whole runs
 ``first_full_pass.rst``          run R12: flow fixes from R11's runs, whole runs and own checks
+``closure.rst``                  run R13: outline at 52% routed, budgets, clock trims, spares
+``release_1_0.rst``              release 1.0: the release runs, views and their read-back
 ================================ ==================================================================

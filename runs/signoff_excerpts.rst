@@ -1,12 +1,13 @@
 Sign-off excerpts
 =================
 
-Whole runs of run R12
+Whole runs of run R13
 ---------------------
 
-These are the summaries of the whole ``signoff run``\ s of both levels on run R12 (layout of commit
-b404319), the second of each with ``--record``. The lines of passed checks are shortened to their
-verdicts, and the notes on scan inputs taken as 0 are left out.
+These are the summaries of the whole ``signoff run``\ s of both levels on run R13 (layout of commit
+c1614be, configuration of commit 7b14836), each with ``--record``. Notes are left out.
+
+psw_slice:
 
 .. code-block:: text
 
@@ -15,75 +16,79 @@ verdicts, and the notes on scan inputs taken as 0 are left out.
    N/A   frozen       the configuration freezes nothing
    PASS  design       14 of 14 items passed, 1 s
    PASS  size         2 of 2 items passed, 2 s
-   PASS  structure    7 of 7 items passed, 10 s
-   PASS  antenna      1 of 1 items passed, 21 s
-   PASS  placement    3 of 3 items passed, 25 s
-   PASS  crossings    6 of 6 items passed, 32 s
-   PASS  grid         7 of 7 items passed, 69 s
-   PASS  equiv        6 of 6 items passed, 73 s
-   PASS  bench        13 of 13 items passed, 74 s
-   PASS  parasitics   3 of 3 items passed, 91 s
-   PASS  corners      15 of 15 items passed, 91 s
-   PASS  electrical   28 of 28 items passed, 91 s
-   PASS  slack        63 of 63 items passed, 92 s
-   PASS  routing      6 of 6 items passed, 110 s
-   PASS  coverage     3 of 3 items passed, 114 s
-   PASS  rtl          6 of 6 items passed, 151 s
-   PASS  macros       11 of 11 items passed, 158 s
-   PASS  constrained  26 of 26 items passed, 167 s
-   PASS  clocks       15 of 15 items passed, 167 s
-   PASS  exceptions   3 of 3 items passed, 167 s
-   PASS  sdc          29 of 29 items passed, 167 s
-   PASS  gatesim      20 of 20 items passed, 185 s
-   PASS  power        3 of 3 items passed, 203 s
-   PASS  lvs          11 of 11 items passed, 235 s
-   PASS  ir           2 of 2 items passed, 251 s
-   OPEN  mutants      1 of 2 items passed, 404 s
-           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside); see /var/cache/narita-build/signoff/psw_slice/mutants/mutants.csv [open: 24 of 30 caught (80%, b
-   PASS  drc          3 of 3 items passed, 976 s
+   PASS  structure    7 of 7 items passed, 8 s
+   PASS  crossings    6 of 6 items passed, 24 s
+   PASS  antenna      1 of 1 items passed, 27 s
+   PASS  grid         7 of 7 items passed, 30 s
+   PASS  parasitics   3 of 3 items passed, 68 s
+   PASS  corners      15 of 15 items passed, 70 s
+   PASS  electrical   28 of 28 items passed, 72 s
+   PASS  slack        63 of 63 items passed, 73 s
+   PASS  equiv        6 of 6 items passed, 91 s
+   PASS  constrained  26 of 26 items passed, 102 s
+   PASS  exceptions   3 of 3 items passed, 102 s
+   PASS  clocks       15 of 15 items passed, 102 s
+   PASS  sdc          29 of 29 items passed, 102 s
+   PASS  placement    3 of 3 items passed, 126 s
+   PASS  bench        13 of 13 items passed, 130 s
+   PASS  macros       11 of 11 items passed, 135 s
+   PASS  coverage     3 of 3 items passed, 173 s
+   PASS  lvs          11 of 11 items passed, 183 s
+   PASS  power        3 of 3 items passed, 185 s
+   PASS  routing      6 of 6 items passed, 201 s
+   PASS  rtl          6 of 6 items passed, 254 s
+   PASS  ir           2 of 2 items passed, 292 s
+   PASS  gatesim      20 of 20 items passed, 300 s
+   OPEN  mutants      1 of 2 items passed, 550 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside); see build/signoff/psw_slice/mutants/mutants.csv [open: 25 of 30 caught (83%, bar 85%). The five sur
+   PASS  drc          3 of 3 items passed, 1102 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
-   PASS  goals        1 of 1 items passed, 0 s
-   N/A   faults       no [[fault]] is listed for this run
-   N/A   record       15 figures were written to runs/signoff.csv, not compared
-   figures: bench_cycles_per_block=221.5 bench_slice_cycles_per_block=888.7 bench_bist_cycles=20489 synth_cells=22482 die_area_um2=1.6232e+06 core_area_um2=1.6006e+06 cell_area_um2=5.5424e+05 wire_len
-   SIGNOFF OPEN psw_slice (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
-
-   PASS  lock         2 of 2 items passed, 0 s
-   N/A   frozen       the configuration freezes nothing
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  design       14 of 14 items passed, 1 s
-   PASS  size         2 of 2 items passed, 5 s
-   PASS  structure    7 of 7 items passed, 18 s
-   PASS  antenna      1 of 1 items passed, 65 s
-   PASS  crossings    12 of 12 items passed, 91 s
-   PASS  placement    3 of 3 items passed, 113 s
-   PASS  bench        14 of 14 items passed, 113 s
-   PASS  equiv        6 of 6 items passed, 151 s
-   PASS  grid         7 of 7 items passed, 152 s
-   PASS  parasitics   3 of 3 items passed, 191 s
-   PASS  electrical   28 of 28 items passed, 192 s
-   PASS  slack        72 of 72 items passed, 195 s
-   PASS  corners      15 of 15 items passed, 197 s
-   PASS  coverage     3 of 3 items passed, 198 s
-   PASS  macros       11 of 11 items passed, 259 s
-   PASS  exceptions   3 of 3 items passed, 291 s
-   PASS  constrained  26 of 26 items passed, 292 s
-   PASS  clocks       21 of 21 items passed, 292 s
-   PASS  sdc          30 of 30 items passed, 296 s
-   PASS  routing      6 of 6 items passed, 321 s
-   PASS  power        4 of 4 items passed, 339 s
-   PASS  gatesim      20 of 20 items passed, 460 s
-   PASS  ir           2 of 2 items passed, 496 s
-   PASS  rtl          7 of 7 items passed, 540 s
-   PASS  lvs          11 of 11 items passed, 544 s
-   PASS  drc          3 of 3 items passed, 574 s
-   PASS  mutants      2 of 2 items passed, 799 s
-   OPEN  levels       0 of 1 items passed, 0 s
-           fail psw_slice: build/signoff/psw_slice/report.json says OPEN [open: listed at the block's level]
    PASS  goals        2 of 2 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_cycles_per_block=221.5 bench_slice_cycles_per_block=888.7 bench_bist_cycles=20489 synth_cells=22327 die_area_um2=1.7065e+06 core_area_um2=1.6834e+06 cell_area_um2=5.5283e+05 wire_length
+   SIGNOFF OPEN psw_slice (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+narita_psw:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  size         2 of 2 items passed, 5 s
+   PASS  structure    7 of 7 items passed, 17 s
+   PASS  bench        14 of 14 items passed, 77 s
+   PASS  grid         7 of 7 items passed, 92 s
+   PASS  crossings    12 of 12 items passed, 94 s
+   PASS  placement    3 of 3 items passed, 98 s
+   PASS  antenna      1 of 1 items passed, 117 s
+   PASS  parasitics   3 of 3 items passed, 120 s
+   PASS  electrical   28 of 28 items passed, 123 s
+   PASS  slack        72 of 72 items passed, 126 s
+   PASS  equiv        6 of 6 items passed, 128 s
+   PASS  corners      15 of 15 items passed, 138 s
+   PASS  macros       11 of 11 items passed, 204 s
+   PASS  clocks       21 of 21 items passed, 265 s
+   PASS  constrained  26 of 26 items passed, 267 s
+   PASS  exceptions   3 of 3 items passed, 267 s
+   PASS  sdc          30 of 30 items passed, 272 s
+   PASS  gatesim      20 of 20 items passed, 326 s
+   PASS  routing      6 of 6 items passed, 355 s
+   PASS  coverage     3 of 3 items passed, 356 s
+   PASS  power        4 of 4 items passed, 384 s
+   PASS  rtl          7 of 7 items passed, 455 s
+   PASS  ir           2 of 2 items passed, 482 s
+   PASS  lvs          11 of 11 items passed, 528 s
+   PASS  drc          3 of 3 items passed, 643 s
+   PASS  mutants      2 of 2 items passed, 777 s
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail psw_slice: build/signoff/psw_slice/report.json says OPEN [open: listed at the block's level]
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
    N/A   record       16 figures were written to runs/signoff.csv, not compared
-   figures: bench_cycles_per_block=221.5 bench_slice_cycles_per_block=888.7 bench_bist_cycles=20489 synth_cells=44168 die_area_um2=9.649e+06 core_area_um2=2.8996e+06 cell_area_um2=1.0195e+06 wire_leng
+   figures: bench_cycles_per_block=221.5 bench_slice_cycles_per_block=888.7 bench_bist_cycles=20489 synth_cells=44168 die_area_um2=1.0188e+07 core_area_um2=3.0988e+06 cell_area_um2=1.0203e+06 wire_length
    SIGNOFF OPEN narita_psw (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt, faults, record
 
 CI

@@ -1,6 +1,6 @@
 # Pictures of the routed levels for the documents: placement by unit, and routing by layer pair.
 # PICTURE_RUN names the run on every picture, for example
-#   make unit-pictures PICTURE_RUN=R12 PICTURE_SLICE=build/r12/psw_slice PICTURE_TOP=build/r12/narita_psw
+#   make unit-pictures PICTURE_RUN=R13 PICTURE_SLICE=build/r13/psw_slice PICTURE_TOP=build/r13/narita_psw
 
 PICTURE_SLICE ?= $(BUILD)/psw_slice
 PICTURE_TOP   ?= $(BUILD)/narita_psw
@@ -9,8 +9,8 @@ PICTURE_RUN   ?=
 
 # Lower left corner of each detail in um: the slice's west corridor at the northern macro pair,
 # and the top's channel between slices 1 and 2 under its port banks
-PICTURE_SLICE_DETAIL ?= 100,1230
-PICTURE_TOP_DETAIL   ?= 1996,1460
+PICTURE_SLICE_DETAIL ?= 115,1264
+PICTURE_TOP_DETAIL   ?= 2057,1494
 
 PICTURE_SCRIPTS   := scripts/picture_canvas.py
 PICTURE_SLICE_DEF := $(PICTURE_SLICE)/final/psw_slice.def

@@ -211,6 +211,7 @@ include flow/release.mk
 include scripts/cell_counts.mk
 include scripts/chain_listing.mk
 include scripts/pictures.mk
+include scripts/pin_map.mk
 
 # The project's own checks of what the sign-off command does not judge: scan shift through every
 # chain, four states after reset, flat timing across both levels and the layout targets
@@ -220,7 +221,7 @@ include checks/flat_timing/rules.mk
 include checks/targets/rules.mk
 
 OWN_CHECKS := scan-shift four-state flat-timing targets
-OWN_CHECK_FAULTS := scan-shift-faults four-state-faults flat-timing-bad targets-fault chain-listing-fault
+OWN_CHECK_FAULTS := scan-shift-faults four-state-faults flat-timing-bad targets-fault chain-listing-fault pin-map-fault
 
 # Each check runs even when one before it fails, and the target fails if any did.
 .PHONY: checks check-faults

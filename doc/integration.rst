@@ -2,91 +2,238 @@
 Narita-PSW integration notes
 ============================
 
-Narita-PSW is delivered as one hard block of 4,392.96 x 2,196.48 um in IHP SG13G2. It holds four
-placements of the hardened slice ``psw_slice`` along its south edge and the top's own logic and band
-memory along its north edge. These notes are for the chip team that places it, and for the test
-team. Port lists and register maps are in the Narita-PSW interface description.
+Narita-PSW is delivered as one hard block of 4,513.92 x 2,256.96 um in IHP SG13G2. It holds four
+placements of the hardened slice ``psw_slice`` (1,101.12 x 1,549.80 um) along its south edge, at
+x = 10.08 + k x 1,130.88 um for k = 0 to 3 and y = 10.08 um, all in orientation R0, and the top's
+own logic and band memory along its north edge. Release 1.0 is the layout of run R13, built by
+``make handoff`` from commit c1614be. Every figure below comes from R13's whole sign-off runs of
+both levels unless another source is named. These notes are for the chip team that places the block.
+Port lists and register maps are in the Narita-PSW interface description, and the test procedures
+in the Narita-PSW test description.
 
 
 Clocks
 ======
 
-============ ============ ======= =================================================
-Clock        Port         Period  Notes
-============ ============ ======= =================================================
-``core_clk`` ``core_clk`` 8.70 ns 115 MHz in functional use and during BIST
-``ring_clk`` ``ring_clk`` 50 ns   20 MHz, asynchronous to ``core_clk``
-``scan_clk`` ``core_clk`` 40 ns   25 MHz scan shift and capture, ``test_mode`` high
-============ ============ ======= =================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 10 44 18
 
-The block has no clock divider and no other clock. All paths between ``ring_clk`` and ``core_clk``
-go through a two-flop synchronizer or carry held data under a handshake. The constraints bound these
-paths with ``set_max_delay -ignore_clock_latency`` and exclude them from hold checks. The chip's
-constraints need no exception for them.
+   * - Clock
+     - Port
+     - Period
+     - Source
+     - Modes
+   * - ``core_clk``
+     - ``core_clk``
+     - 8.70 ns
+     - the chip's core clock, 115 MHz
+     - ``func``, ``bist``
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 50 ns
+     - the host's ring controller, 20 MHz, asynchronous to ``core_clk``
+     - ``func``, ``bist``
+   * - ``scan_clk``
+     - ``core_clk``
+     - 40 ns
+     - the tester, 25 MHz, while ``test_mode`` is high
+     - ``shift``
 
-Inside each slice the SRAMs are clocked about 0.6 ns before the registers around them. This skew is
-built into the block's clock trees and is invisible at the ports.
+The block has no clock divider and no other clock. Every path between ``ring_clk`` and
+``core_clk`` passes a two-flop synchronizer or carries held data under a handshake. The block's
+constraints bound these paths with ``set_max_delay -ignore_clock_latency`` and leave them out of
+the hold checks, so the chip's constraints need no exception for them.
+
+Both clock trees start at their ports. The port budgets below count from the mean clock arrival at
+the block's registers, so the chip should clock the registers that talk to the block at about the
+same insertion delay.
+
+============ ========================= ========================= ==========
+Clock        Mean arrival, slow corner Mean arrival, fast corner Skew
+============ ========================= ========================= ==========
+``core_clk`` 3.155 ns                  1.367 ns                  0.185 ns
+``ring_clk`` 1.542 ns                  0.628 ns
+============ ========================= ========================= ==========
+
+The slow corner is 1.08 V and 125 C, the fast corner 1.32 V and -40 C. Inside the block the 20
+SRAMs are clocked about 0.6 ns before the registers around them, and each slice's clock pin is
+trimmed so that the slice's registers lie within the spread of the top's. Both offsets are built
+into the block's trees and are not seen at the ports.
 
 
 Resets
 ======
 
 ``core_rst_n`` and ``ring_rst_n`` are active low. Either can be asserted at any time,
-asynchronously, and each is released inside the block through its own synchronizer. ``core_rst_n``
-must stay low for at least 8 ``core_clk`` cycles (69.6 ns) and ``ring_rst_n`` for at least 4
-``ring_clk`` cycles (200 ns). Both clocks must run while either reset is asserted. The two resets
-are independent. A ring reset leaves the core running with its configuration, and a core reset keeps
-the ring's configuration and reloads it into the core.
+asynchronously, and each is released inside the block through its own synchronizer. Both clocks
+must run while either reset is asserted.
 
-The AXI4 interconnect or memory controller that serves this block must share ``core_rst_n`` and drop
+============== =============================== ==============================================
+Reset          Minimum length                  Clears
+============== =============================== ==============================================
+``core_rst_n`` 8 ``core_clk`` cycles (69.6 ns) the core logic of the top and of all four slices
+``ring_rst_n`` 4 ``ring_clk`` cycles (200 ns)  the register ring and its side of the handshake
+============== =============================== ==============================================
+
+The two resets are independent. A ring reset leaves the core running with its configuration, and a
+core reset keeps the ring's configuration and reloads it into the core before ``src_ready`` rises.
+The AXI4 interconnect or memory controller that serves the block must share ``core_rst_n`` and drop
 its outstanding reads within a reset of that length, because the block forgets its reads on a core
-reset and cannot accept their beats afterwards.
+reset and cannot accept their beats afterwards. What each port does during a reset is listed in the
+section Resets at the ports of the Narita-PSW interface description.
 
-At power-up both resets are asserted together. A typical bring-up is:
-
-#. Release ``ring_rst_n`` and ``core_rst_n``.
-#. Shift the configuration into the ring with ``bist_start`` set and pulse ``ring_update``.
-#. Poll the status (``ring_capture`` and 161 shifts) until ``bist_done`` is 1, about 20,500 core
-   cycles (178 us) later, and check the 20 fail bits.
-#. Send the first frame with ``src_sof`` on its first beat.
-
-Write ``bist_start`` between frames. A start captured during a frame waits for that frame to end:
-its remaining blocks are still accepted, and BIST runs once the last result has left and no read is
-outstanding.
+At power-up both resets are asserted together. After their release the host runs BIST over the
+ring and then sends the first frame, as the section Power-up procedure of the Narita-PSW test
+description gives step by step.
 
 
-Port budgets
-============
+Port timing
+===========
 
-============================================= ============ ==========================================
-Interface                                     Edge         Input and output delay outside the block
-============================================= ============ ==========================================
-AXI4 read (``m_axi_*``)                       north        4.3 ns
-Source stream (``src_*``)                     west         3.5 ns
-Results (``res_*``)                           east         3.5 ns
-Crossing bus (``wb_in``, ``wb_out``)          west, east   3.9 ns
-Register ring (``ring_*``)                    south        20 ns of the 50 ns ring period
-Every other port, and every port in ``shift`` north, south 40% of the period (3.48 ns, 16 ns in shift)
-============================================= ============ ==========================================
+The budgets are the input and output delays outside the block in the top's constraints
+(``constraints/narita_psw.sdc``), counted from the mean clock arrival at the block's registers.
+Each input is driven by ``sg13g2_buf_4`` and each output is loaded with 20 fF, so the chip must not
+drive a port more weakly or load it more heavily without timing the block again. The minimum delay
+outside is 0 ns at every port, which means that hold is met only if no input changes before that
+mean arrival.
 
-The budgets count from the mean clock arrival at the block's registers. The block is timed with each
-input driven by ``sg13g2_buf_4`` and each output loaded with 20 fF, so the chip must not load a port
-more heavily or drive it more weakly without timing it again.
+The slacks are those of the top's sign-off timing, with the chip's share taken at its full budget.
+For an output they are the port's own worst path. For an input they are the worst endpoint whose
+worst path starts at one of the group's ports, because sign-off lists one path an endpoint, and
+"not listed" marks a group at which no such path starts.
 
-.. table:: Pins by edge
+.. list-table:: Port budgets and slack in ``func`` and ``bist`` (both modes give the same figures)
+   :header-rows: 1
+   :widths: 40 10 16 17 17
 
-   ===== ==== ========================================================= ===================
-   Edge  Pins Interfaces                                                Span
-   ===== ==== ========================================================= ===================
-   North 122  ``core_clk``, ``core_rst_n``, AXI4 read                   361 um AXI gap
-   West  211  source stream, ``wb_in``                                  band, 626 um
-   East  194  results, ``wb_out``                                       band, 626 um
-   South 41   register ring, ``scan_en``, ``test_mode``, ``scan_*``     full width
-   ===== ==== ========================================================= ===================
+   * - Ports
+     - Edge
+     - Budget outside
+     - Setup, slow
+     - Hold, fast
+   * - AXI4 inputs (``m_axi_arready``, ``m_axi_rvalid``, ``m_axi_rid``, ``m_axi_rdata``,
+       ``m_axi_rlast``)
+     - north
+     - 4.3 ns
+     - +1.215 ns
+     - +0.112 ns
+   * - AXI4 outputs (``m_axi_arvalid``, ``m_axi_arid``, ``m_axi_araddr``, ``m_axi_arlen``,
+       ``m_axi_arsize``, ``m_axi_arburst``, ``m_axi_rready``)
+     - north
+     - 4.3 ns
+     - +1.982 ns
+     - +0.168 ns
+   * - Source stream inputs (``src_valid``, ``src_data``, ``src_sof``)
+     - west
+     - 3.5 ns
+     - +0.106 ns
+     - +0.089 ns
+   * - ``src_ready``
+     - west
+     - 3.5 ns
+     - +0.618 ns
+     - +0.393 ns
+   * - ``res_ready``
+     - east
+     - 3.5 ns
+     - +0.647 ns
+     - +0.194 ns
+   * - ``res_valid``, ``res_data``
+     - east
+     - 3.5 ns
+     - +3.030 ns
+     - +0.270 ns
+   * - ``wb_in``
+     - west
+     - 3.9 ns
+     - +2.475 ns
+     - +0.134 ns
+   * - ``wb_out``
+     - east
+     - 3.9 ns
+     - +1.976 ns
+     - +0.348 ns
+   * - Ring inputs (``ring_si``, ``ring_shift``, ``ring_capture``, ``ring_update``)
+     - south
+     - 20 ns
+     - +23.801 ns
+     - not listed
+   * - ``ring_rst_n`` (recovery and removal)
+     - south
+     - 20 ns
+     - +28.462 ns
+     - +0.242 ns
+   * - ``ring_so``
+     - south
+     - 20 ns
+     - +28.408 ns
+     - +0.403 ns
+   * - ``core_rst_n`` (recovery and removal)
+     - north
+     - 3.48 ns
+     - +3.725 ns
+     - +0.117 ns
+   * - ``scan_in``
+     - south
+     - 3.48 ns
+     - +1.883 ns
+     - +0.024 ns
+   * - ``scan_out``
+     - south
+     - 3.48 ns
+     - +0.404 ns
+     - +0.401 ns
+
+The ring's budgets are taken against ``ring_clk`` and its period of 50 ns. Every port without a
+budget of its own has 40% of the period (3.48 ns at 8.70 ns), and in ``shift`` every port has 40%
+of the scan period (16 ns). In ``shift`` the worst slacks are +15.728 ns of setup at the slow
+corner (``core_rst_n`` to the slices' reset pins) and +0.023 ns of hold at the fast corner
+(``scan_in[7]``).
+
+The tightest margin for the chip is the source stream's: ``src_valid`` reaches the intake's
+``frame_open`` register with +0.106 ns at the slow corner, so the encoder must deliver it within
+its 3.5 ns. The smallest hold margins are at the scan inputs, where the tester's timing decides.
+
+Sign-off times the top with the slice's timing views. Flat timing across both levels with the
+extracted parasitics of both (run record Closure: run R13) closes in every mode at both corners,
+with +0.173 ns of setup in ``func`` and ``bist`` and +0.052 ns of hold. The slice's own port
+budgets, which the top keeps at each of the four placements, are given in the Narita-PSW slice port
+budgets.
+
+
+Pins and layers
+===============
+
+The pin map (Narita-PSW pin map) lists every signal pin with its layer and centre, the supply
+straps, the slice placements and the spare cells, all generated by ``scripts/pin_map`` (``make
+pin-map``) from the routed DEF of R13. The pins sit on the edges as follows.
+
+=====  ====================================================================  ==============
+Edge   Interfaces                                                            Layers
+=====  ====================================================================  ==============
+North  ``core_clk``, ``core_rst_n``, AXI4 read                               Metal4
+West   source stream, ``wb_in``                                              Metal3, Metal5
+East   results, ``wb_out``                                                   Metal3, Metal5
+South  register ring, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``  Metal4
+=====  ====================================================================  ==============
 
 The north pins enter through the gap between the second and third band macros, where the AXI
-registers sit. The side pins stay within the band, 20 um clear of its corners. Pins are on Metal3
-and Metal5 on the west and east edges and on Metal4 on the north and south edges.
+registers sit, and the side pins stay within the height of the band. The south pins spread over
+the full width, with the scan pins of each slice's chains below that slice.
+
+.. table:: Layers inside the outline
+
+   ================ =============================================================================
+   Layer            Use
+   ================ =============================================================================
+   Metal1 to Metal5 signals in the slices and the top, standard-cell rails on Metal1
+   TopMetal1        slice grid and slice supply pins, and top signals
+   TopMetal2        the top's power grid
+   ================ =============================================================================
+
+The block uses every routing layer of the kit, so the chip routes no signal across it. TopMetal2
+inside the outline belongs to the block's grid.
 
 
 Crossing bus
@@ -94,124 +241,129 @@ Crossing bus
 
 ``wb_in`` and ``wb_out`` carry the loop filter's 144-bit write-back across the block, west to east,
 on ``core_clk``. Narita-PSW only passes it through. There are exactly two pipeline stations inside
-the outline, at about one third and two thirds of the width, so ``wb_out`` is ``wb_in`` delayed by
-two cycles. Because the stations have no reset and no enable, the latency stays at two cycles
-through any reset of this block and only ``core_clk`` has to run. The bus is routed on Metal5 within
-the band, and each of its three hops is about 1,464 um long. With 3.9 ns outside the block at each
-edge, the first and last hops have 8.70 - 3.9 - 0.25 = 4.55 ns inside it.
+the outline, so ``wb_out`` is ``wb_in`` delayed by two ``core_clk`` cycles. The stations have no
+reset and no enable, so the latency stays two cycles through any reset of this block, and only
+``core_clk`` has to run.
+
+Station 1 registers ``wb_in`` straight from the west pins, and station 2 drives ``wb_out``
+straight to the east pins. Their centres lie at x = 1,496 and 3,001 um (the target check of R13),
+which gives hops of about 1,496, 1,505 and 1,513 um. With 3.9 ns outside the block at each edge, the
+first and the last hop have 8.70 - 3.9 - 0.25 = 4.55 ns inside it. The station flops are scan flops
+on the top's chains, so ``wb_out`` carries no bus data while ``test_mode`` is high.
+
+
+Power supply
+============
+
+The block has one supply, ``VDD`` and ``VSS``, at a nominal 1.20 V. The SRAMs' array supply
+(``VDDARRAY!``) is joined to ``VDD`` inside the block. The top's grid is a set of straps on
+TopMetal2 that run the full width of the block and end on its west and east edges: 56 for each net,
+4 um wide at a 40 um pitch, with ``VSS`` centred at y = 13.78 + 40 n um and ``VDD`` at
+y = 33.78 + 40 n um. The block must be fed at the west and the east end of every strap. Sign-off
+takes its feed points 1.0 um inside each end (x = 1.0 and 4,512.92 um), 112 for each net, from
+``signoff/narita_psw.supply.toml``, which ``scripts/supply_feeds`` generates from the routed DEF.
+The slice is fed by the top's grid over its TopMetal1 supply pins.
+
+The static IR drop limit of 3% of a rail is split into 1.5% inside the slice and 1.5% in the top,
+because the drops of the two levels add. Both figures take ideal supplies at the feed points, so
+the chip's own grid must deliver the supply there within the chip's budget.
+
+.. table:: Static IR drop, worst point of each rail
+
+   ========== ====== ================= ====== ======================================
+   Level      Net    Drop              Limit  Fed at
+   ========== ====== ================= ====== ======================================
+   psw_slice  VDD    0.047% (0.563 mV) 1.5%   its 72 TopMetal1 pin shapes of the net
+   psw_slice  VSS    0.036% (0.429 mV) 1.5%   its 72 TopMetal1 pin shapes of the net
+   narita_psw VDD    0.658% (7.89 mV)  1.5%   the 112 feed points of the net
+   narita_psw VSS    0.622% (7.47 mV)  1.5%   the 112 feed points of the net
+   ========== ====== ================= ====== ======================================
+
+Added up, the worst ``VDD`` drop is 0.705% of the rail, against the 3% limit.
 
 
 Power
 =====
 
-The block has one supply, ``VDD`` and ``VSS``, at a nominal 1.20 V. The SRAMs' array supply
-(``VDDARRAY!``) is joined to ``VDD`` inside the block. The top's grid is a set of TopMetal2 straps,
-4 um wide at a 40 um pitch for each net, that run the full width of the block and end on its west
-and east edges. The chip's grid feeds them there. TopMetal2 inside the outline belongs to the
-block's grid, and the chip must not route signals on it.
+The power figures are those of the sign-off power check at each level. Activity comes from the
+testbench's workload run (``test=workload``, 720.8 us of simulated time) in the ``func`` mode at
+8.70 ns, and power is computed at the typical corner (1.20 V, 25 C). The activity comes from a
+simulation without cell delays, so glitch power is left out.
 
-.. table:: Layers
+.. table:: Power on the workload
 
-   ================ =============================================================================
-   Layer            Use inside the block
-   ================ =============================================================================
-   Metal1 to Metal5 signals in the slices and the top, slice standard-cell rails on Metal1
-   Metal5           straps across the SRAMs' Metal4 supply pins, and the crossing bus in the band
-   TopMetal1        slice grid and slice supply pins, and top signals
-   TopMetal2        top power grid
-   ================ =============================================================================
+   ========================= ========= ========= =========== ===========
+   Level                     Total     Clock     SRAM macros Leakage
+   ========================= ========= ========= =========== ===========
+   psw_slice, each placement 24.67 mW  5.46 mW   1.79 mW     0.008 mW
+   narita_psw, whole block   174.8 mW
+   ========================= ========= ========= =========== ===========
 
-The static IR drop limit of 3% per rail is split into 1.5% inside the slice and 1.5% in the top, so
-the chip's grid must deliver the supply to the block's feed points within the chip's own budget. The
-block's share is to be measured by the sign-off power grid check.
+The top's figure counts each of the four slices at the 24.67 mW of the slice's own run, so
+98.7 mW are the slices and 76.1 mW the top's own cells and band macros, of which 16.8 mW are its
+clock.
 
 
-Memory BIST
+Spare cells
 ===========
 
-Each of the 20 macros has a BIST collar and is tested at each power-up. The run uses March C- with
-four word backgrounds (0x00, 0x55, 0x33 and 0x0F, repeated over 64 bits), 40 operations a word, on
-all macros at once. A run took 20,489 core cycles in our testbench, 178 us at 115 MHz, and the block
-counts the run's cycles in the status.
+Both levels carry spare cells for metal-only changes (``flow/spares.tcl``). They are placed in
+groups on an even grid over the rows that hold no macro, block or keep-out, after scan stitching.
 
-.. table:: Macros and their fail bits
+============ ====== ===== ================================================================
+Level        Groups Cells Group
+============ ====== ===== ================================================================
+psw_slice    15     135   ``sg13g2_inv_2``, ``sg13g2_buf_2``, ``sg13g2_nand2_1``,
+                          ``sg13g2_nor2_1``, ``sg13g2_a21oi_1``, ``sg13g2_mux2_1``,
+                          ``sg13g2_dfrbp_1`` and two ``sg13g2_tielo``
+narita_psw   30     270   the same nine cells
+============ ====== ===== ================================================================
 
-   ========== =================================== ================================
-   Status bit Macro                               Location
-   ========== =================================== ================================
-   0 to 3     ``RM_IHPSG13_1P_512x64_c2_bm_bist`` band macros 0 to 3, west to east
-   4 + 4s     ``RM_IHPSG13_1P_256x64_c2_bm_bist`` slice s, full-resolution bank 0
-   5 + 4s     ``RM_IHPSG13_1P_256x64_c2_bm_bist`` slice s, full-resolution bank 1
-   6 + 4s     ``RM_IHPSG13_1P_256x64_c2_bm_bist`` slice s, half-resolution bank
-   7 + 4s     ``RM_IHPSG13_1P_64x64_c2_bm_bist``  slice s, source buffer
-   ========== =================================== ================================
-
-To run BIST, write any valid configuration with bit 160 (``bist_start``) set and pulse
-``ring_update``. The core starts the run once no block is in flight and no AXI read is outstanding.
-The start is a one-time command. A later reload of the same shadow after a core reset does not start
-BIST again. Poll with ``ring_capture``, and read ``bist_done`` (bit 20), the fail bits (bits 19 to
-0) and ``bist_cycles`` (bits 38 to 23). A run interrupted by a core reset leaves ``bist_done`` at 0
-and must be started again.
-
-BIST leaves the band and the slices' window banks without valid content. The next frame fills them
-again, so BIST may run between any two frames.
+A cell is named ``spare_<group>_<kind>``, with the kinds ``inv``, ``buffer``, ``nand``, ``nor``,
+``aoi``, ``mux``, ``flop``, ``tie0`` and ``tie1``. Every input, the flop's clock and reset
+included, is tied low through the group's two tie cells, and every output is left open. The spare
+flops are on no scan chain and outside the clock tree, so a flop that is put to use must be joined
+to the clock tree as part of the change, and it stays off the chains. A change in a slice's spares
+applies to all four placements, because there is one slice layout. The box of every group, in the
+coordinates of its level, is listed in the section Spare cells of the Narita-PSW pin map.
 
 
-Scan
-====
+Slice port budgets and test
+===========================
 
-The block uses the kit's scan flops (``sg13g2_sdfrbpq_1`` and its relatives), with 16 chains at the
-boundary: three in each slice and four in the top. In the stitched netlists of run R7 all 16 chains
-hold 1,747 or 1,748 flops at 25 MHz, which is about 70 us of shift for each load.
+The slice's port budgets, its share of each boundary path against the top's in each of the four
+placements, are derived and measured in the Narita-PSW slice port budgets. The chip never meets a
+slice port, but a new top floorplan must measure the shares again as that document says.
 
-.. list-table:: Test pins
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Pin
-     - Setting
-   * - ``test_mode``
-     - 1 for the whole scan test. The ring logic is then clocked by ``core_clk``, the reset
-       synchronizers are bypassed and all clock gates are open.
-   * - ``scan_en``
-     - 1 to shift, 0 to capture
-   * - ``core_clk``
-     - scan clock, 40 ns
-   * - ``core_rst_n``, ``ring_rst_n``
-     - high during shift. With ``test_mode`` high they reach the flops directly and can be
-       pulsed in a capture cycle.
-   * - ``scan_in[15:0]``, ``scan_out[15:0]``
-     - chain inputs and outputs
-
-Shift and capture are timed in one mode at 40 ns. ``ring_clk`` is not used while ``test_mode`` is
-high. The SRAMs are not in the chains. Their read-data registers are, and the pattern generator must
-treat ``A_DOUT`` as unknown. Shifting drives random values onto the macros' functional pins and can
-write them, so scan test destroys the memory content, and BIST or a new frame must follow before
-functional use.
-
-Chains 0 to 11 end in the slices. Chain 3s + j runs through a segment of the top's flops near slice
-s and then through that slice's chain j, and the top segments are sized so that all 16 chains come
-out within 10%. Chains 12 to 15 hold the rest of the top, including the ring logic. The order of the
-flops in each chain comes from the stitched netlist of each level.
+Memory BIST, scan and their procedures are described in the Narita-PSW test description: the 20
+fail bits and their macros, the power-up BIST over the ring, the 16 scan chains of 1,747 or 1,748
+flops, and the scan chain listings. Some of its procedures were simulated on R12 only, as its
+section Simulations says.
 
 
-What is not yet done
-====================
+Known limitations
+=================
 
-These items are open at the time of writing:
-
-* Both levels are routed to GDS with clock trees, and the slice's routed views are written, but no
-  whole sign-off run has passed yet, and flat timing across both levels with extracted parasitics
-  has not run. The figures marked "to be measured" in the specification will come from those runs.
-* The clock trees clock the 20 SRAMs about 0.6 ns before their registers. The top's tree is not yet
-  balanced against the slices' insertion delay, which costs about 1,180 hold buffers at the top.
-* The top's IR drop has not been measured with its real feed points at the west and east ends.
-* The slice's port budgets come from placed runs with ideal clocks at both levels. They must be
-  measured again with both clock trees.
-* The top has 44,286 cells at its first synthesis, within the size check's bound of 45,000 but about
-  three times the estimate of 15,000.
-* All ten runs of the testbench pass on the RTL, in Verilator and in the four-state simulator, and
-  the slice's gate-level simulation of every run (synthesized and routed netlists) passes. The top's
-  gate-level simulation with the routed slices is not yet recorded.
+* The design is not signed off. The slice's mutant draw catches 25 of 30 against a bar of 26, after
+  three attempts to raise it, so the slice's whole run ends SIGNOFF OPEN with 28 checks passed, and
+  the top's ends SIGNOFF OPEN with 29 passed and only ``levels`` open, which follows the slice. The
+  five survivors change no port behaviour, and each has its reason in ``signoff/pending`` and its
+  test in the section Mutant survivors of the Narita-PSW design review.
+* The design is far larger than its estimate. As routed in R13 a slice holds 29,815 cells and the
+  top 59,818 of its own, 179,078 in all, against about 79,000 in the requirements (run record Cell
+  counts and the choice of AD_UNITS). The outline was sized from the routed areas at 52%
+  utilization, which gives the die of 10.19 mm2.
+* The top's whole run leaves out the kit's extra DRC rules, as at a release, and they run
+  separately. That run on the R13 layout ended without a result, so the top has no result of the
+  extra rules yet. The slice's whole run includes them, and its DRC passes.
+* The GDS holds no metal fill, and sign-off's DRC leaves the density rules out. The chip's fill
+  and density check must cover the block. The rows hold plain fill cells only, because the kit's
+  decap cells break rule M1.b.
+* The IR figures are static, and the power figures are at the typical corner without glitch power.
+  No dynamic drop or electromigration was checked.
+* The hand-off has no abstract or timing view of the top itself. The chip reads the top's DEF or
+  GDS, its netlist, parasitics and constraints, and the slice's views for timing.
+* The top's global route ends 1,461 tracks over the router's adjusted capacity, all on edges that
+  still had free tracks, and detailed routing ended with no violation.
 * Read errors on AXI4 are not reported, because the block has no ``m_axi_rresp`` input.
-* No scan patterns are delivered. The test team generates them from the stitched netlists.
+* No scan patterns are delivered. The test team generates them from the routed netlists.

@@ -7,67 +7,67 @@ identical slices, which refine them at half and at full resolution in windows fe
 The design is a top level, `narita_psw`, with four placements (`u_slice0` to `u_slice3`) of one
 hardened slice, `psw_slice`, and 20 SRAM macros, with memory BIST and scan.
 
-![Routed top level](doc/images/layout_picture_narita_psw.png)
+![Placed top level by unit](doc/images/unit_picture_narita_psw.png)
 
-The picture shows the routed top of run R12 on Metal2 to Metal4: the four band macros along the
-north, the band's logic below them, and the four slice placements along the south, each with its
-two stacked macro pairs. It is drawn from the GDS by `scripts/layout_picture` (`make
-layout-pictures`), as is the slice's picture in `doc/images/`.
+The picture shows the top of run R13 as placed and routed, its cells coloured by unit: the four
+band macros along the north, the coarse search below them, the allocator and AXI master to the
+east, the port banks in a strip over the four slice placements. It is drawn from the routed DEF by
+`scripts/unit_picture` (`make unit-pictures`). The slice's picture and routed pictures of both
+levels by layer pair are in `doc/images/`.
 
 ## State
 
-The design is **not signed off**. Both levels are routed to GDS at 8.70 ns (run R12, built by
-`make handoff` from commit b404319), and a whole `signoff run` of each level ends SIGNOFF OPEN:
-every check passes except the items listed in `signoff/pending`. At the slice that is the mutant
-draw (25 of 30 caught, bar 26), whose five survivors change no port behaviour. At the top it is
-only the `levels` item, which stays open while the slice is open. Of the project's own checks
-(`make checks`), scan shift, four-state and flat timing pass, and the layout target check misses
-utilization after the clock tree and repair and the slice clock balance by a few picoseconds, both
-listed in `signoff/pending`. CI runs `make test` on every landing, with coverage. The RTL is frozen
-(below). Figures come from run R12 (`runs/first_full_pass.rst`), whose sign-off figures are recorded
-in `runs/signoff.csv`, and short excerpts of the reports are in `runs/signoff_excerpts.rst`.
+This is **release 1.0**, and the design is **not signed off**. Both levels are routed to GDS at
+8.70 ns in run R13 (built by `make handoff` from commit c1614be, configuration of commit 7b14836),
+and whole `signoff run`s of both levels end SIGNOFF OPEN. Every check passes except the slice's
+mutant draw, 25 of 30 caught against a bar of 26, and the top's `levels` item, which follows the
+slice. The five surviving mutants cannot change a port, each has a test that reaches it, and the
+item stays listed in `signoff/pending` after three attempts (`runs/closure.rst`). The project's own
+checks (`make checks`: scan shift, four-state, flat timing in every mode and corner, and the layout
+targets) all pass on R13. The figures below come from R13 unless named, with the sign-off figures
+recorded in `runs/signoff.csv` and short excerpts in `runs/signoff_excerpts.rst`. The release and
+its runs are described in `runs/release_1_0.rst`.
 
-| Target (specification) | Measured (run R12 unless named) | Source |
+| Target (specification) | Measured (run R13) | Source |
 |---|---|---|
-| Core clock 8.70 ns, func and bist, slow corner (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | sign-off setup slack +1.786 ns (slice), +0.261 ns (top, with the slice's views); flat timing across both levels +0.168 ns | whole sign-off runs, `make flat-timing` |
-| Hold at the fast corner, 50 ps uncertainty | +0.052 ns (slice), +0.052 ns (top); flat +0.028 ns | whole sign-off runs, `make flat-timing` |
-| Scan shift at 25 MHz | setup +15.735 ns at the top, flat +12.210 ns; every chain shifts its pattern back | sign-off, `make flat-timing`, `make scan-shift` |
+| Core clock 8.70 ns, func and bist, slow corner (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | sign-off setup slack +0.875 ns (slice), +0.088 ns (top, with the slice's views); flat timing across both levels +0.173 ns | whole sign-off runs, `make flat-timing` |
+| Hold at the fast corner, 50 ps uncertainty | +0.068 ns (slice), +0.023 ns (top); flat +0.052 ns, set by the top's `m_axi_rready` output | whole sign-off runs, `make flat-timing` |
+| Scan shift at 25 MHz | setup +15.728 ns at the top, flat +8.036 ns; every chain shifts its pattern back | sign-off, `make flat-timing`, `make scan-shift` |
+| Flat timing across both levels in every mode | passes in func, bist and shift at both corners | `make flat-timing` |
 | Throughput, one block per 460 cycles | 221.5 cycles per block, at 64-cycle AXI latency | bench run `workload` |
 | Slice chain, 1,840 cycles per block | 888.7 cycles | bench run `workload` |
 | BIST under 50,000 cycles, pass/fail per macro over the ring | 20,489 cycles, 20 of 20 pass bits read, also on the routed netlists | bench run `bist`, gatesim |
-| Utilization 52% at both levels | placed 52.6% (slice), 53.3% (band); after the tree and repair 54.5% and 55.4% (open) | `make targets`, `signoff/pending` |
-| Outline twice as wide as tall, one slice outline placed four times | die 4,392.96 x 2,196.48 um, slice 1,070.88 x 1,515.78 um, four R0 placements | `make targets` |
+| Utilization 52% at both levels, as routed | 51.7% (slice), 51.9% (band); 49.9% and 49.8% placed | `make targets` |
+| Outline twice as wide as tall, one slice outline placed four times; die goals 10.3 and 1.73 mm2 | die 4,513.92 x 2,256.96 um (10.19 mm2), slice 1,101.12 x 1,549.80 um (1.71 mm2), four R0 placements | `make targets`, sign-off goals |
 | Channels between slices at most 30 um | 29.76 um | `make targets` |
 | Pin edges and layers | every pin on its edge, slice signals up to Metal5, grid on Metal5 and TopMetal1, top signals up to TopMetal1, TopMetal2 in its grid | `make targets`, sign-off routing |
-| Static IR drop 3% (1.5% per level) | worst rail 0.042% in the slice, fed over its TopMetal1 pins, and 0.704% at the top, fed at the west and east ends of its TopMetal2 straps; each rail is judged against 1.5% | whole sign-off runs |
-| Scan: 16 boundary chains within 10% | 1,747 to 1,748 flops each (110 top flops ahead of each slice chain), traced in the routed netlists and shifted in simulation | `make targets`, `make scan-shift` |
-| Flat timing across both levels in every mode | passes in func, bist and shift at both corners | `make flat-timing` |
+| No BIST or scan cell between a macro pin and its register; read data registered in the access cycle | every input of the 20 macros from a flop through buffers only, every read bit straight to its register | `make targets` |
+| Static IR drop 3% (1.5% per level) | 0.047% in the slice and 0.658% at the top, fed at the ends of its TopMetal2 straps | whole sign-off runs |
+| Scan: 16 boundary chains within 10% | 1,747 to 1,748 flops each, traced in the routed netlists and shifted in simulation | `make targets`, `make scan-shift` |
+| Slice clock balance at the top | each slice's register mean within the top's register spread at both corners, -0.070 to -0.033 ns (slow) and -0.018 to +0.006 ns (fast) from the top's mean | `make targets` |
 | Coverage 90% of lines and branches, in CI | 99.10% and 98.73% (slice), 99.34% and 98.81% (top) | sign-off coverage |
-| Size, about 16,000 cells a slice and 15,000 in the top | 22,482 a slice at `AD_UNITS` = 96, 44,168 in the top (synthesis); flops 4,913 and 8,311 | sign-off size, `runs/cell_counts.rst` |
-| Sign-off, SIGNOFF PASS at both levels | slice: SIGNOFF OPEN, 28 checks pass, mutants open; top: SIGNOFF OPEN, 29 checks pass, levels open (the slice's open item) | `runs/first_full_pass.rst`, `signoff/pending` |
+| Size, about 16,000 cells a slice and 15,000 in the top (79,000 in all) | 22,327 a slice and 44,168 in the top at synthesis; as routed 29,815 and 59,818, 179,078 in all | sign-off size, `runs/cell_counts.rst` |
+| Sign-off, SIGNOFF PASS at both levels | slice: SIGNOFF OPEN, 28 checks pass, mutants open; top: SIGNOFF OPEN, 29 checks pass, levels open | `runs/closure.rst`, `signoff/pending` |
 
 `AD_UNITS` is 96, the value in the accepted range of 96 to 192 that brings a slice nearest its
-estimate (`runs/cell_counts.rst`). The top's own logic is about three times its estimate, most of
-it the coarse search's 128 absolute-difference units.
+estimate. Even so the whole design holds about 2.3 times the requirements' estimate of cells: a
+slice's SAD array alone has 14,372 cells, and the coarse search 17,924 (`runs/cell_counts.rst`).
 
 ### Open items
 
-- The slice's mutant draw catches 25 of 30 (bar 26). The five survivors change no port behaviour,
-  and each has its reason in `signoff/pending`.
-- Utilization is 52.6% and 53.3% at placement, and 54.5% and 55.4% once the clock tree, hold cells
-  and antenna diodes are in. The outlines were sized at placement and were not grown.
-- The mean clock arrival of a slice's registers, placed in the top, lies up to 0.073 ns after the
-  top's mean at the slow corner, just past the spread of the top's own registers.
-- The kit's extra DRC rules run at the slice but not at the top, where they are left out as at a
-  release.
+- The slice's mutant draw catches 25 of 30 (bar 26), so the slice and, through `levels`, the top
+  are not signed off. The survivors and their tests are in the review table
+  (`doc/design_review.rst`).
+- The top's DRC with the kit's extra rules runs outside the whole runs, which keep the command's
+  release setting without them. Its state is in `runs/release_1_0.rst`.
+- The top's global route ends 1,461 tracks over the router's adjusted capacity, all on edges that
+  still had free tracks, and detailed routing ended with no violation.
 
 ### RTL freeze
 
-The RTL is frozen from this commit on. It was last changed in commit 90acd00, and none of the
-runs of R12 called for an RTL change. The frozen design has a die of 4,392.96 x 2,196.48 um and a
-slice outline of 1,070.88 x 1,515.78 um, with a utilization of 52.6% in the slice and 53.3% in the
-band at placement (54.5% and 55.4% routed). From here on an RTL change needs a reason from a
-report, a review or a failing test, written in its commit.
+The RTL is frozen. It was last changed in commit 90acd00, and no run since called for an RTL
+change. From here on an RTL change needs a reason from a report, a review or a failing test,
+written in its commit.
 
 ## Documents
 
@@ -75,7 +75,10 @@ report, a review or a failing test, written in its commit.
   protocol, register ring, resets, BIST, scan and floorplan.
 - `doc/interface.rst`: ports and ring registers of both levels, and what happens where requests
   meet.
-- `doc/integration.rst`: notes for chip integration and the test team.
+- `doc/integration.rst`: notes for chip integration, with the pin map in `doc/pin_map.rst`.
+- `doc/test.rst`: the BIST and scan description for the test team, with the chain listings in
+  `doc/scan_chains/`.
+- `doc/slice_budgets.rst`: the slice port budgets against the top's shares in all four placements.
 - `doc/design_review.rst`: the review findings and the tests or runs that cover them.
 - `runs/README.rst`: the table of layout runs and the records of the runs that decided something,
   with the sign-off command's lines from CI in `runs/signoff_excerpts.rst`.
@@ -94,12 +97,15 @@ SIGNOFF PASS counts as signed off.
 | `make slice top` | both levels through detailed placement, with the slice's views for the top |
 | `make bench-sim` | every testbench run in the four-state simulator (all ten pass in about 9 s) |
 | `make model` | the Murphi models of the window fetch protocol (needs Debian's `rumur`) |
-| `make handoff` | clock tree, routing, ECO, fill and GDS of both levels, the slice's LEF, Liberty per corner, netlists and SPEF |
+| `make handoff` | clock tree, routing, ECO (with the clock trims), fill and GDS of both levels, the slice's LEF, Liberty per corner, netlists and SPEF |
 | `make signoff` | both levels to GDS, then a whole `signoff run` of the slice and of the top, then `make checks` |
 | `make checks` | the own checks: `scan-shift`, `four-state`, `flat-timing` and `targets` (each also a target of its own) |
 | `make check-faults` | each own check on a bad input, which it must fail |
 | `make layout-pictures` | the routed pictures in `doc/images/` |
 | `make pictures` | the placement pictures in `doc/images/` |
+| `make unit-pictures PICTURE_RUN=R13` | the placement pictures by unit and the routed pictures by layer pair in `doc/images/` |
+| `make release RUN=R13` | the hand-off folder `build/release/` with every view of both levels, its manifest, and a read-back of each view |
+| `make cell-counts`, `make chain-listing`, `make slice-budget-doc RUN=R13`, `make pin-map`, `make supply-feeds` | the generated tables: cell counts, scan chain listings, the slice budget document, the pin map and the top's supply feed points |
 
 `build/` holds every result and is not committed. `make` redoes a stage when the content of its
 inputs changes.

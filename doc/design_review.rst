@@ -52,7 +52,7 @@ Plan review
        load.
      - high
      - The bypass mux sits after the pipeline flop, on the slice side (``psw_reset_pipe``).
-     - Scan shift simulation through each chain of run R12, with runs of 0s and 1s that hold both
+     - Scan shift simulation through each chain of runs R12 and R13, with runs of 0s and 1s that hold both
        values in those flops: all 3 slice chains and all 16 top chains return their streams (passed,
        ``make scan-shift``). A copy with the slice reset taken from the scanned flop fails it.
    * - DR-4
@@ -106,10 +106,10 @@ Plan review
      - high
      - The refinement controller moved into the port region, source and window fills share one write
        path, and the corridors were widened. About 227 signals remain by estimate, and each corridor
-       must stay under 60% of its tracks. The outline later grew to 1,070.88 um for its measured
-       area, with corridors of about 138 um.
+       must stay under 60% of its tracks. The outline later grew to 1,101.12 um for its measured
+       area, with corridors of about 154 um.
      - Global route of the placed slice in run R7: corridors at 26% to 41% of their tracks, no
-       overflow (passed)
+       overflow; routed slice of run R13: 17% to 43% (passed)
    * - DR-11
      - The cell limits of the sign-off configuration are twice the estimates, so the size check
        passes a design three times the estimate.
@@ -125,9 +125,9 @@ Plan review
      - medium
      - All 20 macros are clocked about 0.6 ns before their registers (see R2-2), and delay cells
        take what remains at the slow corner.
-     - Hold slack at both corners in sign-off (slice +0.052 ns, run R12), and the clock tree
-       offsets of the target check: slice macros -0.56 to -0.62 ns and band macros -0.58 to
-       -0.62 ns against their registers at the slow corner (passed, ``make targets``)
+     - Hold slack at both corners in sign-off (slice +0.068 ns, top +0.023 ns, run R13), and the
+       clock tree offsets of the target check: slice macros -0.60 to -0.69 ns and band macros -0.58
+       to -0.62 ns against their registers at the slow corner (passed, ``make targets``)
    * - DR-13
      - A slice chain holds a third of a slice's flops and a top chain a quarter of the top's. The 16
        chains are within 10% only if the top has 1.21 to 1.47 times a slice's flops, which nothing
@@ -135,16 +135,16 @@ Plan review
      - medium
      - Flops are counted at the first synthesis, and a top segment may run ahead of each slice chain
        to bring all 16 level.
-     - Chain check on the stitched netlists of run R7, and on the routed netlists of run R12: all 16
+     - Chain check on the stitched netlists of run R7, and on the routed netlists of runs R12 and R13: all 16
        boundary chains of 1,747 or 1,748 flops, with 110 top flops ahead of each slice chain
        (passed)
    * - DR-14
      - The top's utilization counted channels and margins, about 312,000 um2 that hold no cells, so
        52% over the die less the slices meant 62% in the band.
      - medium
-     - Top utilization counts the band alone. The die, sized from the placed areas, is now 4,392.96
-       x 2,196.48 um with a band of 665.58 um.
-     - Floorplan check on run R7: 52.0% in the slice and 51.8% in the band (passed)
+     - Top utilization counts the band alone. The die, sized from the routed areas, is now 4,513.92
+       x 2,256.96 um with a band of 692.04 um.
+     - Layout target check on run R13: 51.7% in the slice and 51.9% in the band as routed (passed)
 
 Second review
 =============
@@ -179,8 +179,8 @@ Second review
        drive them and capture their data. By estimate, hold at the fast corner is then met, and the
        read gains 0.6 ns.
      - Hold and setup slack at both corners in sign-off, and the clock tree offsets of the target
-       check on run R12: every macro 0.56 to 0.62 ns before its registers at the slow corner and
-       0.23 to 0.26 ns at the fast one (passed, ``make targets``)
+       check on run R13: every macro 0.58 to 0.69 ns before its registers at the slow corner (passed,
+       ``make targets``)
    * - R2-3
      - An update while a request is up either changes the shadow while the core may capture it, or
        is lost without a trace.

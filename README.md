@@ -17,7 +17,7 @@ levels by layer pair are in `doc/images/`.
 
 ## State
 
-This is **release 1.0**, and the design is **not signed off**. Both levels are routed to GDS at
+This is **release 1.0** (commit 7bce849, tag `v1.0`), and the design is **not signed off**. Both levels are routed to GDS at
 8.70 ns in run R13 (built by `make handoff` from commit c1614be, configuration of commit 7b14836),
 and whole `signoff run`s of both levels end SIGNOFF OPEN. Every check passes except the slice's
 mutant draw, 25 of 30 caught against a bar of 26, and the top's `levels` item, which follows the
@@ -25,8 +25,9 @@ slice. The five surviving mutants cannot change a port, each has a test that rea
 item stays listed in `signoff/pending` after three attempts (`runs/closure.rst`). The project's own
 checks (`make checks`: scan shift, four-state, flat timing in every mode and corner, and the layout
 targets) all pass on R13. The figures below come from R13 unless named, with the sign-off figures
-recorded in `runs/signoff.csv` and short excerpts in `runs/signoff_excerpts.rst`. The release and
-its runs are described in `runs/release_1_0.rst`.
+recorded in `runs/signoff.csv` and short excerpts in `runs/signoff_excerpts.rst`. The release runs
+(`signoff run --release`) end SIGNOFF FAIL at both levels on that same item, since the release bars
+allow nothing open, and are recorded with the views' manifest in `runs/release_1_0.rst`.
 
 | Target (specification) | Measured (run R13) | Source |
 |---|---|---|

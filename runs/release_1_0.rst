@@ -53,7 +53,22 @@ A SPEF with nets dropped, a supply tied across and a changed LEF each fail the r
 From a clean checkout
 ---------------------
 
-RESULT_CLEAN
+A clean clone of commit 7bce849, with an empty HOME, ran ``make signoff THREADS=8`` and then
+``make release RUN=R13-clean``. ``make signoff`` rebuilt both levels from synthesis, ran the whole
+sign-off runs and the own checks, and ended with exit 0 after 37 minutes 53 seconds:
+
+.. code-block:: text
+
+   SIGNOFF OPEN psw_slice (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF OPEN narita_psw (not signed off): 29 passed; open: levels; not applicable: lock, frozen, rebuilt, faults
+   CHECK PASS flat_timing
+   CHECK PASS targets (0 failed)
+   checks: every own check passed
+
+(The lock comparison has nothing to compare in a clone outside the project's folder.) Both routed
+DEFs are byte for byte those of R13. ``make release`` took 14 seconds and read back all 26 views.
+Its manifest has the SHA-256 of R13's release in 24 of the 26 files; the two GDS files differ only
+in the date fields of their library and structure headers, at the same size.
 
 DRC with the kit's extra rules
 ------------------------------
@@ -65,6 +80,9 @@ of the top's configuration:
 - on R12's GDS the run was stopped by the command's time-out after 180 minutes;
 - on R13's GDS the first run was killed after 47 minutes for lack of memory (23.5 GB), while the
   whole runs and the own checks ran beside it;
-- RESULT_DRC
+- a second run on R13's GDS, with the command's patience raised to three, was started at 18:38
+  and was still in its first decks when this record was written. The kit's extra rules have
+  therefore not yet been judged on the released layout, and nothing that they might mark has been
+  fixed.
 
 The DRC of both levels without the extra rules, and the slice's with them, pass.

@@ -27,7 +27,10 @@ checks (`make checks`: scan shift, four-state, flat timing in every mode and cor
 targets) all pass on R13. The figures below come from R13 unless named, with the sign-off figures
 recorded in `runs/signoff.csv` and short excerpts in `runs/signoff_excerpts.rst`. The release runs
 (`signoff run --release`) end SIGNOFF FAIL at both levels on that same item, since the release bars
-allow nothing open, and are recorded with the views' manifest in `runs/release_1_0.rst`.
+allow nothing open, and are recorded with the views' manifest in `runs/release_1_0.rst`. On a
+clean clone of the release commit with an empty HOME, `make signoff` repeated R13 in 38 minutes
+(the same routed DEFs, the same verdicts, every own check passing) and `make release` built and read
+back every view in 14 seconds.
 
 | Target (specification) | Measured (run R13) | Source |
 |---|---|---|
@@ -59,8 +62,10 @@ slice's SAD array alone has 14,372 cells, and the coarse search 17,924 (`runs/ce
 - The slice's mutant draw catches 25 of 30 (bar 26), so the slice and, through `levels`, the top
   are not signed off. The survivors and their tests are in the review table
   (`doc/design_review.rst`).
-- The top's DRC with the kit's extra rules runs outside the whole runs, which keep the command's
-  release setting without them. Its state is in `runs/release_1_0.rst`.
+- The top's DRC with the kit's extra rules has not been judged: it runs on one core outside the
+  whole runs, which keep the command's release setting without them, and its runs on R12 and R13
+  ended in a time-out and for lack of memory. A third run was still going at release
+  (`runs/release_1_0.rst`).
 - The top's global route ends 1,461 tracks over the router's adjusted capacity, all on edges that
   still had free tracks, and detailed routing ended with no violation.
 

@@ -94,8 +94,8 @@ narita_psw:
 CI
 --
 
-These lines are from ``make test`` on a clean checkout of commit 32ed524, with an empty HOME
-(9 minutes 31 seconds in all). The lock comparison lines are left out. Each ``--only`` or
+These lines are from ``make test`` on a clean checkout of commit 710999f, with an empty HOME
+(9 minutes 49 seconds in all). The lock comparison lines are left out. Each ``--only`` or
 ``--early`` run ends in SIGNOFF PARTIAL, because it leaves the other checks out, so none of this is
 a sign-off.
 
@@ -103,24 +103,24 @@ a sign-off.
 
    signoff run signoff/psw_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/psw_slice.bench
    PASS  design       14 of 14 items passed, 1 s
-   PASS  bench        13 of 13 items passed, 50 s
-   PASS  coverage     3 of 3 items passed, 72 s
-   OPEN  mutants      1 of 2 items passed, 182 s
-           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside); see build/signoff/psw_slice.bench/mutants/mutants.csv [open: 25 of 30
-   SIGNOFF PARTIAL psw_slice (not signed off): 3 passed; open: mutants; not applicable: lock; not run: gatesim, size, equiv, rtl, structure, crossings, frozen, placement, ma
+   PASS  bench        13 of 13 items passed, 34 s
+   PASS  coverage     3 of 3 items passed, 55 s
+   OPEN  mutants      1 of 2 items passed, 233 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside); see build/signoff/psw_slice.bench/mutants/mutants.csv [open: 25 of 30 caught (83%, bar 85%), after 
+   SIGNOFF PARTIAL psw_slice (not signed off): 3 passed; open: mutants; not applicable: lock; not run: gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, 
    signoff run signoff/narita_psw.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/narita_psw.bench
    PASS  design       14 of 14 items passed, 1 s
-   PASS  bench        14 of 14 items passed, 46 s
-   PASS  coverage     3 of 3 items passed, 75 s
-   PASS  mutants      2 of 2 items passed, 345 s
-   SIGNOFF PARTIAL narita_psw (not signed off): 4 passed; not applicable: lock; not run: gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, ro
+   PASS  bench        14 of 14 items passed, 40 s
+   PASS  coverage     3 of 3 items passed, 65 s
+   PASS  mutants      2 of 2 items passed, 322 s
+   SIGNOFF PARTIAL narita_psw (not signed off): 4 passed; not applicable: lock; not run: gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc
    N/A   placement    an early run judges only taps, and this kit needs none
-   PASS  exceptions   3 of 3 items passed, 13 s
-   PASS  constrained  26 of 26 items passed, 13 s
-   PASS  sdc          29 of 29 items passed, 13 s
-   SIGNOFF PARTIAL psw_slice (not signed off): 3 passed; not applicable: lock, placement; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, cr
+   PASS  constrained  26 of 26 items passed, 9 s
+   PASS  exceptions   3 of 3 items passed, 9 s
+   PASS  sdc          29 of 29 items passed, 10 s
+   SIGNOFF PARTIAL psw_slice (not signed off): 3 passed; not applicable: lock, placement; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid,
    N/A   placement    a netlist has no taps to judge
-   PASS  exceptions   3 of 3 items passed, 15 s
-   PASS  constrained  16 of 16 items passed, 15 s
-   PASS  sdc          30 of 30 items passed, 15 s
-   SIGNOFF PARTIAL narita_psw (not signed off): 3 passed; not applicable: lock, placement; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, c
+   PASS  exceptions   3 of 3 items passed, 12 s
+   PASS  constrained  16 of 16 items passed, 12 s
+   PASS  sdc          30 of 30 items passed, 12 s
+   SIGNOFF PARTIAL narita_psw (not signed off): 3 passed; not applicable: lock, placement; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid

@@ -221,6 +221,7 @@ include checks/four_state/rules.mk
 include checks/flat_timing/rules.mk
 include checks/targets/rules.mk
 include checks/antenna/rules.mk
+include checks/extra_drc/rules.mk
 
 OWN_CHECKS := scan-shift four-state flat-timing targets strict-antenna
 OWN_CHECK_FAULTS := scan-shift-faults four-state-faults flat-timing-bad targets-fault chain-listing-fault pin-map-fault strict-antenna-fault

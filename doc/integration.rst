@@ -354,8 +354,14 @@ Known limitations
   counts and the choice of AD_UNITS). The outline was sized from the routed areas at 52%
   utilization, which gives the die of 10.19 mm2.
 * The top's whole run leaves out the kit's extra DRC rules, as at a release, and they run
-  separately. That run on the R13 layout ended without a result, so the top has no result of the
-  extra rules yet. The slice's whole run includes them, and its DRC passes.
+  separately (``make drc-extra``). On the R13 layout seven of that run's nine parts ended, and
+  marked only two M3.d spots at slice wire ends, where the sign-off command's black-box view of
+  the slice drops the via pads under them; the real Metal3 there is 0.1449 um2 against 0.144. The
+  latch-up rule LU.c and the deck's remaining rules had not ended (run record DRC with the kit's
+  extra rules, and antenna rules across the slice's edge). The slice's whole run includes the extra rules, and its DRC passes.
+* Sign-off's antenna check at the top reads the slice's abstract, which has no antenna values.
+  An own check with a diode counted only from the layer that reaches it finds no marker in the
+  GDS of either level.
 * The GDS holds no metal fill, and sign-off's DRC leaves the density rules out. The chip's fill
   and density check must cover the block. The rows hold plain fill cells only, because the kit's
   decap cells break rule M1.b.

@@ -168,4 +168,6 @@ Not done
 
 The top's DRC with the kit's extra rules was started on the R12 and the R13 GDS outside the whole
 runs (``[decks] extra_rules = true`` in a copy of the configuration). Neither had finished when this
-record was written, after 3 hours and 1.5 hours on one core each.
+record was written, after 3 hours and 1.5 hours on one core each. A later run on R13, with the
+deck cut into parts, is recorded in ``extra_rules.rst``: two M3.d markers from the command's
+black-box view of the slice, listed as a ``tool:`` row, and two parts still running.

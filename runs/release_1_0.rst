@@ -81,8 +81,11 @@ of the top's configuration:
 - on R13's GDS the first run was killed after 47 minutes for lack of memory (23.5 GB), while the
   whole runs and the own checks ran beside it;
 - a second run on R13's GDS, with the command's patience raised to three, was started at 18:38
-  and was still in its first decks when this record was written. The kit's extra rules have
-  therefore not yet been judged on the released layout, and nothing that they might mark has been
-  fixed.
+  and was still in its first decks when this record was written, and was ended by the stop.
+
+After the release the run was repeated on R13 at ``-j 3``, where the command cuts the extra deck
+into parts (``extra_rules.rst``). Seven of its nine parts ended, with two M3.d markers from the
+command's black-box view of the slice and nothing else; the two longest parts had not ended when
+that record was written. Nothing in the layout was changed.
 
 The DRC of both levels without the extra rules, and the slice's with them, pass.

@@ -24,7 +24,10 @@ mutant draw, 25 of 30 caught against a bar of 26, and the top's `levels` item, w
 slice. The five surviving mutants cannot change a port, each has a test that reaches it, and the
 item stays listed in `signoff/pending` after three attempts (`runs/closure.rst`). The project's own
 checks (`make checks`: scan shift, four-state, flat timing in every mode and corner, and the layout
-targets) all pass on R13. The figures below come from R13 unless named, with the sign-off figures
+targets) all pass on R13, and so does the antenna check added after the release
+(`make strict-antenna`, which `make checks` now runs too and which adds about 70 minutes to it).
+The top's DRC with the kit's extra rules runs outside the whole runs and has a partial result
+(`runs/extra_rules.rst`). The figures below come from R13 unless named, with the sign-off figures
 recorded in `runs/signoff.csv` and short excerpts in `runs/signoff_excerpts.rst`. The release runs
 (`signoff run --release`) end SIGNOFF FAIL at both levels on that same item, since the release bars
 allow nothing open, and are recorded with the views' manifest in `runs/release_1_0.rst`. On a
@@ -62,10 +65,17 @@ slice's SAD array alone has 14,372 cells, and the coarse search 17,924 (`runs/ce
 - The slice's mutant draw catches 25 of 30 (bar 26), so the slice and, through `levels`, the top
   are not signed off. The survivors and their tests are in the review table
   (`doc/design_review.rst`).
-- The top's DRC with the kit's extra rules has not been judged: it runs on one core outside the
-  whole runs, which keep the command's release setting without them, and its runs on R12 and R13
-  ended in a time-out and for lack of memory. A third run was still going at release
-  (`runs/release_1_0.rst`).
+- The top's DRC with the kit's extra rules (`make drc-extra`, outside the whole runs, which keep
+  the command's release setting without them) has a partial result on R13: seven of its nine
+  parts ended, and only the metal rules' part marked anything, M3.d twice at slice wire ends. Those
+  two come from the command's black-box view of the slice, which drops the via pads under the wire
+  ends; they stand as a `tool:` row in `signoff/pending`, and the own measure
+  `checks/extra_drc/min_area_markers` finds 0.1449 um2 of Metal3 at each against 0.144. The two
+  longest parts (the latch-up rule LU.c and the deck's remaining rules) were still running at this
+  commit (`runs/extra_rules.rst`).
+- Sign-off's antenna check reads the slice's abstract, which has no antenna values. The own check
+  `make strict-antenna`, which counts a diode only from the layer that reaches it, finds no marker
+  at either level of R13 (`runs/extra_rules.rst`).
 - The top's global route ends 1,461 tracks over the router's adjusted capacity, all on edges that
   still had free tracks, and detailed routing ended with no violation.
 
@@ -105,7 +115,8 @@ SIGNOFF PASS counts as signed off.
 | `make model` | the Murphi models of the window fetch protocol (needs Debian's `rumur`) |
 | `make handoff` | clock tree, routing, ECO (with the clock trims), fill and GDS of both levels, the slice's LEF, Liberty per corner, netlists and SPEF |
 | `make signoff` | both levels to GDS, then a whole `signoff run` of the slice and of the top, then `make checks` |
-| `make checks` | the own checks: `scan-shift`, `four-state`, `flat-timing` and `targets` (each also a target of its own) |
+| `make checks` | the own checks: `scan-shift`, `four-state`, `flat-timing`, `targets` and `strict-antenna` (each also a target of its own) |
+| `make drc-extra` | the top's DRC with the kit's extra rules, which its whole run leaves out as at a release (about three hours), then the own measure of its minimum-area markers inside the slices (`runs/extra_rules.rst`) |
 | `make check-faults` | each own check on a bad input, which it must fail |
 | `make layout-pictures` | the routed pictures in `doc/images/` |
 | `make pictures` | the placement pictures in `doc/images/` |

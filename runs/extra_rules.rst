@@ -35,8 +35,8 @@ extra0 (the other rules)   21:50           see below    3.8 GB        see below
 extra4 (LU.c, LU.c1)       21:50           see below    2.1 GB        see below
 =========================  ==============  ===========  ============  =======
 
-The parts extra0 and extra4 were still running when this record was written, at 00:20, after
-2 hours 30 minutes; they have no result yet, and the run has no verdict. Each may run 540 minutes.
+The parts extra0 and extra4 were still running when this record was written, at 01:26, after
+3 hours 36 minutes; they have no result, and the run has no verdict. Each may run 540 minutes.
 
 Peak memory is the largest resident size sampled every 30 s. The least free memory on the machine
 during the run was 31.7 GB of 47 GB. The earlier run that was stopped for lack of memory ran at

@@ -88,7 +88,7 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "with test_mode high the reset synchronizers are bypassed and both pins reach the flops directly. The tester holds them high while shifting and may pulse them in a capture cycle, which shift mode times against the scan clock."
 
-# The kit's extra rules take about three hours at this die's size. They are left out here as at a
+# The kit's extra rules take over three and a half hours at this die's size. They are left out here as at a
 # release of a design over 10,000 cells, and run in a configuration generated from this one
 # (make drc-extra); the slice's own run keeps them.
 [decks]

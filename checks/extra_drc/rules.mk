@@ -1,7 +1,8 @@
 # The top's DRC with the kit's extra rules, which the top's whole run leaves out as at a release.
 # Its configuration is generated from the top's: the same files and limits, the extra rules on, a
 # name of its own (so that its open items are listed under narita_psw-extra) and three times the
-# command's time-outs. It runs three decks at a time and takes about three hours on R13.
+# command's time-outs. It runs three decks at a time; on R13 its two longest parts ran over
+# three and a half hours without ending.
 #
 # The command checks the slice as a black box and can leave a slice wire's end without the via
 # pad that it lies on (signoff/pending). min_area_markers then measures the real metal at each

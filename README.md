@@ -116,7 +116,7 @@ SIGNOFF PASS counts as signed off.
 | `make handoff` | clock tree, routing, ECO (with the clock trims), fill and GDS of both levels, the slice's LEF, Liberty per corner, netlists and SPEF |
 | `make signoff` | both levels to GDS, then a whole `signoff run` of the slice and of the top, then `make checks` |
 | `make checks` | the own checks: `scan-shift`, `four-state`, `flat-timing`, `targets` and `strict-antenna` (each also a target of its own) |
-| `make drc-extra` | the top's DRC with the kit's extra rules, which its whole run leaves out as at a release (about three hours), then the own measure of its minimum-area markers inside the slices (`runs/extra_rules.rst`) |
+| `make drc-extra` | the top's DRC with the kit's extra rules, which its whole run leaves out as at a release (over three and a half hours), then the own measure of its minimum-area markers inside the slices (`runs/extra_rules.rst`) |
 | `make check-faults` | each own check on a bad input, which it must fail |
 | `make layout-pictures` | the routed pictures in `doc/images/` |
 | `make pictures` | the placement pictures in `doc/images/` |

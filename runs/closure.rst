@@ -155,7 +155,25 @@ Power on the workload           25.1 / 177.6 mW 24.7 mW         174.8 mW
 
 The slice's setup slack fell from +1.786 to +0.875 ns. Its worst path now lies inside the SAD array
 (``u_array.segment[17]`` to ``u_array.g_unit[0].u_row.pair[1][8]``), in a netlist synthesized
-again with the new constraints (22,327 cells against 22,482); the cause was not traced further. The
+again with the new constraints (22,327 cells against 22,482). The cause is the timing repair after
+global placement, which raises the worst slack until its worst endpoint is one that it cannot
+improve. With the port budgets from the routed top, that endpoint is the output ``blk_ready``
+(6.8 ns outside the slice, a flop straight to the pin), at +1.215 ns, and the repair stops there
+with the array's paths at +1.2 to +1.3 ns. With the R12 budgets it went on to +1.68 ns, all in the
+array. Two experiment runs of the slice from global placement to the ECO, on commit 28520ed and
+outside the build, showed it:
+
+=========================================================  ============  ============
+Slice run (layout tool's own figures, slow corner)         Placed WNS    After ECO
+=========================================================  ============  ============
+R13: R13 budgets in synthesis and layout                   +1.217 ns     +0.78 ns
+R12 budgets in synthesis, R13 budgets in layout            +1.18 ns      +0.79 ns
+R12 budgets in synthesis and layout                        +1.73 ns      +1.55 ns
+=========================================================  ============  ============
+
+So the netlist is not the cause, and the array loses the margin that the repair would have given it
+once an output's budget sets the worst slack. The slice still meets 8.70 ns by +0.875 ns in
+sign-off; the flow was not changed, since R13 is the closed layout. The
 top's worst path runs from the ring's configuration register ``u_ring_core.cfg[154]`` to the
 allocator's ``clip_empty`` at +0.088 ns, against +0.261 ns in R12. The flat hold is set by the top's own output ``m_axi_rready`` (+0.052 ns at the fast corner)
 and then by scan inputs into the port banks' scan flops (``scan_in[7]`` to

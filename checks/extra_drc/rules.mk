@@ -13,8 +13,10 @@ EXTRA_DRC_CONFIG  := $(EXTRA_DRC_DIR)/narita_psw-extra.toml
 EXTRA_DRC_OUT     := build/signoff/narita_psw-extra
 EXTRA_DRC_JOBS    ?= 3
 MIN_AREA_MARKERS  := checks/extra_drc/min_area_markers
+WINDOWED_EXTRA    := checks/extra_drc/windowed_extra
+WINDOWED_JOBS     ?= 8
 
-.PHONY: drc-extra min-area-markers min-area-markers-fault
+.PHONY: drc-extra min-area-markers min-area-markers-fault windowed-extra windowed-extra-fault
 
 # Generated from signoff/narita_psw.toml; the recipe fails if either edit did not take.
 $(EXTRA_DRC_CONFIG): $(TOP_SIGNOFF) checks/extra_drc/rules.mk
@@ -42,3 +44,16 @@ min-area-markers-fault:
 	@ls $(EXTRA_DRC_OUT)/drc/*.lyrdb > /dev/null || { echo "min-area-markers-fault: no reports of the extra-rule DRC"; exit 1; }
 	$(PYTHON_EXE) $(MIN_AREA_MARKERS) --fault --gds $(TOP_FINAL)/narita_psw.gds --top narita_psw --block psw_slice \
 	    --out $(EXTRA_DRC_DIR)/fault $(EXTRA_DRC_OUT)/drc/*.lyrdb
+
+# The command's two longest parts of the extra deck (LU.c and LU.c1, and the deck's remaining rules)
+# do not end on the top's die within a working session (signoff/pending). This stands in for them:
+# the kit's whole extra deck on 23 overlapping strips of the merged top GDS, the slice placements
+# taken out as sign-off takes out their front end, eight strips at a time.
+windowed-extra: $(TOP_FINAL)/narita_psw.gds
+	$(PYTHON_EXE) $(WINDOWED_EXTRA) --gds $(TOP_FINAL)/narita_psw.gds --top narita_psw --block psw_slice \
+	    --out $(EXTRA_DRC_DIR)/windowed --jobs $(WINDOWED_JOBS)
+
+# Bad input: the middle strip with a 0.3 um wide NWell drawn in it must be marked, and without it must not
+windowed-extra-fault: $(TOP_FINAL)/narita_psw.gds
+	$(PYTHON_EXE) $(WINDOWED_EXTRA) --fault --gds $(TOP_FINAL)/narita_psw.gds --top narita_psw --block psw_slice \
+	    --out $(EXTRA_DRC_DIR)/windowed_fault

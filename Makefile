@@ -224,7 +224,7 @@ include checks/antenna/rules.mk
 include checks/extra_drc/rules.mk
 
 OWN_CHECKS := scan-shift four-state flat-timing targets strict-antenna
-OWN_CHECK_FAULTS := scan-shift-faults four-state-faults flat-timing-bad targets-fault chain-listing-fault pin-map-fault strict-antenna-fault
+OWN_CHECK_FAULTS := scan-shift-faults four-state-faults flat-timing-bad targets-fault chain-listing-fault pin-map-fault strict-antenna-fault windowed-extra-fault
 
 # Each check runs even when one before it fails, and the target fails if any did.
 .PHONY: checks check-faults

@@ -357,8 +357,13 @@ Known limitations
   separately (``make drc-extra``). On the R13 layout seven of that run's nine parts ended, and
   marked only two M3.d spots at slice wire ends, where the sign-off command's black-box view of
   the slice drops the via pads under them; the real Metal3 there is 0.1449 um2 against 0.144. The
-  latch-up rule LU.c and the deck's remaining rules had not ended (run record DRC with the kit's
-  extra rules, and antenna rules across the slice's edge). The slice's whole run includes the extra rules, and its DRC passes.
+  parts with the latch-up rules LU.c and LU.c1 and with the deck's remaining rules do not end on
+  the whole die within a working session (two runs of over three and a half and over four hours).
+  In their place the kit's whole extra deck was run on 23 overlapping strips of the top
+  (``make windowed-extra``), and it counts no marker. Both stand open as ``tool:`` items, so the
+  top's extra-rule DRC has no sign-off verdict (run record DRC with the kit's extra rules, and
+  antenna rules across the slice's edge). The slice's whole run includes the extra rules, and its
+  DRC passes.
 * Sign-off's antenna check at the top reads the slice's abstract, which has no antenna values.
   An own check with a diode counted only from the layer that reaches it finds no marker in the
   GDS of either level.

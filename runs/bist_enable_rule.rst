@@ -7,7 +7,7 @@ each SRAM wrapper as a concurrent assertion. Every testbench run then checks it 
 and a failure ends the run with an error. A core reset
 ends a BIST run at once, so the assertion is disabled while ``core_rst_n`` is low.
 
-To see that the assertion can fail, we ran the ``bist`` run on a copy of the project whose sequencer
+To see that the assertion can fail, the ``bist`` run was repeated on a copy of the project whose sequencer
 raised ``A_BIST_EN`` only together with the first access (``cmd.en <= phase == RUN``, with no quiet
 cycles). The sign-off bench check failed at the first macro:
 

@@ -141,17 +141,17 @@ Mutant survivors). The top's draw is 27 of 30 and 16 of 20, above its bars.
 Hold and timing
 ---------------
 
-==============================  ==============  ==============  ==============
-Figure                          R12             R13 slice       R13 top
-==============================  ==============  ==============  ==============
-Sign-off setup, slow            +1.786 / +0.261 +0.875 ns       +0.088 ns
-Sign-off hold, fast             +0.052 / +0.052 +0.068 ns       +0.023 ns
-Flat setup (func, bist)         +0.168 ns       +0.173 ns (both levels flat)
-Flat hold (every mode)          +0.028 ns       +0.052 ns (both levels flat)
-Flat shift setup                +12.210 ns      +8.036 ns
-Worst IR drop                   0.042 / 0.704%  0.047%          0.658%
-Power on the workload           25.1 / 177.6 mW 24.7 mW         174.8 mW
-==============================  ==============  ==============  ==============
+==============================  =================  ==============  ==============
+Figure                          R12                R13 slice       R13 top
+==============================  =================  ==============  ==============
+Sign-off setup, slow            +1.786 / +0.261    +0.875 ns       +0.088 ns
+Sign-off hold, fast             +0.052 / +0.052    +0.068 ns       +0.023 ns
+Flat setup (func, bist)         +0.168 ns          +0.173 ns       (one flat run)
+Flat hold (every mode)          +0.028 ns          +0.052 ns       (one flat run)
+Flat shift setup                +12.210 ns         +8.036 ns
+Worst IR drop                   0.042 / 0.704%     0.047%          0.658%
+Power on the workload           25.1 / 177.6 mW    24.7 mW         174.8 mW
+==============================  =================  ==============  ==============
 
 The slice's setup slack fell from +1.786 to +0.875 ns. Its worst path now lies inside the SAD array
 (``u_array.segment[17]`` to ``u_array.g_unit[0].u_row.pair[1][8]``), in a netlist synthesized
@@ -187,5 +187,6 @@ Not done
 The top's DRC with the kit's extra rules was started on the R12 and the R13 GDS outside the whole
 runs (``[decks] extra_rules = true`` in a copy of the configuration). Neither had finished when this
 record was written, after 3 hours and 1.5 hours on one core each. A later run on R13, with the
-deck cut into parts, is recorded in ``extra_rules.rst``: two M3.d markers from the command's
-black-box view of the slice, listed as a ``tool:`` row, and two parts still running.
+deck cut into parts, and a second such run are recorded in ``extra_rules.rst``: two M3.d markers
+from the command's black-box view of the slice, and two parts that do not end on the whole die
+within a session, both listed as ``tool:`` rows with own checks standing in.

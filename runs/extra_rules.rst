@@ -1,5 +1,5 @@
 DRC with the kit's extra rules, and antenna rules across the slice's edge
-=======================================================================
+=========================================================================
 
 Both runs read the GDS of run R13 (built by ``make handoff`` from commit c1614be with the
 configuration of 7b14836), rebuilt on this machine: both routed DEFs have the SHA-256 that the
@@ -11,37 +11,99 @@ The top's DRC with the extra rules
 The top's whole run leaves the kit's extra rules out, as at a release of a design over 10,000
 cells. ``make drc-extra`` (commit 1ee2852) runs them: it generates a configuration from
 ``signoff/narita_psw.toml`` with ``[decks] extra_rules = true``, the name ``narita_psw-extra`` and
-patience 3, and runs ``signoff run ... --only drc -j 3``. The run recorded here was started before
-that target existed, from a hand-made copy of the configuration with the same three changes and
-the files copied from R13, and the macro report of a ``--only drc,lvs`` run of the slice on the
-same slice GDS (drc 3,744 s, lvs 459 s, both passed).
+patience 3, and runs ``signoff run ... --only drc``. Both runs recorded here were started from a
+copy of the configuration with the same three changes, the files copied from R13 (the
+same SHA-256), and the macro report of a ``--only drc,lvs`` run of the slice on the same slice GDS
+(drc 3,744 s, lvs 459 s, both passed).
 
-With more than two cores the command cuts the extra deck into six parts, and runs them with the
-main deck's three, here three at a time. The die is over 1 mm2, so each part may run 180 minutes
-times the patience. The command keeps only the slice metal near the top's (the slice passed its
-own run), and its checked layout is 219 MB, against 106 MB for the slice alone.
+With more than two cores the command cuts the extra deck into six parts and runs them with the
+main deck's three, each in flat mode on one core, at most four at a time on a die over 1 mm2. Each
+part may run 180 minutes times the patience. The command keeps only the slice metal near the top's
+(the slice passed its own run), and its checked layout is 219 MB, against 106 MB for the slice
+alone. The first run (23 December, ``-j 3``) ran three parts at a time, the second (24 December,
+``-j 4``) four.
 
-=========================  ==============  ===========  ============  =======
-Part                       Started         Ended        Peak memory   Markers
-=========================  ==============  ===========  ============  =======
-extra1 (LU.a)              21:50           22:12        2.1 GB        0
-extra2 (LU.d)              22:12           22:37        2.7 GB        0
-extra3 (LU.d1)             22:37           23:01        3.1 GB        0
-extra5 (metal, via rules)  23:01           23:13        2.9 GB        2 (M3.d)
-main deck, wells           23:13           23:26        1.9 GB        0
-main deck, front end       23:26           23:36        1.9 GB        0
-main deck, back end        23:36           23:46        3.6 GB        0
-extra0 (the other rules)   21:50           see below    3.8 GB        see below
-extra4 (LU.c, LU.c1)       21:50           see below    2.1 GB        see below
-=========================  ==============  ===========  ============  =======
+=========================  ==============  ==============  ============  =======
+Part                       First run       Second run      Peak (first)  Markers
+=========================  ==============  ==============  ============  =======
+extra1 (LU.a)              22 min          21 min          2.1 GB        0
+extra2 (LU.d)              25 min          24 min          2.7 GB        0
+extra3 (LU.d1)             24 min          24 min          3.1 GB        0
+extra5 (metal, via rules)  12 min          12 min          2.9 GB        2 (M3.d)
+main deck, wells           13 min          18 min          1.9 GB        0
+main deck, front end       10 min          12 min          1.9 GB        0
+main deck, back end        10 min          11 min          3.6 GB        0
+extra0 (the other rules)   no end, 3 h 36  no end, 4 h 41  3.8 GB        none
+extra4 (LU.c, LU.c1)       no end, 3 h 36  no end, 4 h 41  2.1 GB        none
+=========================  ==============  ==============  ============  =======
 
-The parts extra0 and extra4 were still running when this record was written, at 01:26, after
-3 hours 36 minutes; they have no result, and the run has no verdict. Each may run 540 minutes.
+In the second run every part but extra0 and extra4 ended with the same markers as in the first,
+and those two were still running when this record was written, after 4 hours 41 minutes (at 06:41); both runs were ended
+by the end of a session, so the command has no verdict on the two parts. Peak memory is the
+largest resident size sampled every 30 s; the least free memory on the machine was 31.7 GB of 47
+GB in the first run. On the slice alone the same two parts take 47 minutes (extra0) and 62 minutes
+(extra4).
 
-Peak memory is the largest resident size sampled every 30 s. The least free memory on the machine
-during the run was 31.7 GB of 47 GB. The earlier run that was stopped for lack of memory ran at
-``-j 2``, where the command runs the extra deck uncut, beside the whole runs. On the slice alone the longest parts took
-47 minutes (extra0) and 62 minutes (extra4).
+Run time of the two parts
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+To see why they do not end, the two part decks that the command wrote were run outside it, each on
+one core in flat mode as the command runs them, on pieces of the command's checked layout cut at
+full height:
+
+=================================  =========================  ==========================
+Piece of the checked layout        extra4 (LU.c, LU.c1)       extra0 (the other rules)
+=================================  =========================  ==========================
+each quarter of the width          44, 18, 22 and 48 min      25, 19, 20 and 26 min
+100 um strip across each cut line  20 to 28 s                 28 to 39 s
+whole die                          no end after 4 h 41 min    no end after 4 h 41 min
+=================================  =========================  ==========================
+
+The time grows much faster than the width of the layout. A quarter (1,128.48 um) has eleven times
+the width of a 100 um strip and took 30 to 140 times as long, and the whole die has run over twice
+(extra4) and three times (extra0) as long as its four quarters together. The command's help gives over an hour for a 3 x 3 mm die with the
+extra rules; the top's die is 10.19 mm2. Markers in these pieces came only from the cuts: every
+marker of extra0 lay within 2 um of a cut line (NW.c, NW.e, Act.c, pSD.c and others, where a cut
+leaves a well or an active area open), and extra4 marked nothing.
+
+The item stays open as a ``tool:`` row, ``narita_psw-extra:drc``, in ``signoff/pending``.
+
+The stand-in: the kit's extra deck on overlapping strips
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make windowed-extra`` (``checks/extra_drc/windowed_extra``, commit 2dc49ea) stands in for the
+two parts that do not end. It reads the merged top GDS, takes out the four slice placements (as
+the command takes out the slice's front end: the slice passed its own whole run, the extra rules
+included, on the same GDS), cuts the die into 23 strips of 200 um at full height, each with 50 um
+of its neighbours on both sides, and runs the kit's whole extra deck on each, eight at a time.
+A marker counts when its centre lies in its strip's 200 um core; a marker wholly inside one of the
+kit's macros is listed and not counted, as sign-off takes those macros as black boxes. Each strip
+must end its deck, write a report on its own cell and declare the same rules as the others,
+among them LU.c and LU.c1.
+
+.. code-block:: text
+
+   narita_psw: die 4513.92 x 2256.96 um, 23 strips of 200 um with 50 um margins, 4 placements of psw_slice taken out, 4 kit macro placements
+   narita_psw: 272 rules run on each strip, 4.2 to 19.9 minutes a strip; 0 markers counted, 0 inside the kit's macros, 43381 in the margins
+   CHECK PASS windowed_extra
+
+The run took 51 minutes on eight cores, on the R13 GDS at commit 2dc49ea, beside the command's
+run and CI.
+
+Every point of the die lies in one strip's core, at least 50 um from that strip's cut lines, so
+each rule that reaches less than that is judged as on the whole layout; the strips' markers in
+the margins are the cuts' open shapes, as in the pieces above. ``make windowed-extra-fault`` runs
+the middle strip as it is, which must have no counted marker (0 counted, 2,159 in the margins,
+13.4 minutes), and again with a 0.3 um wide NWell drawn in its core:
+
+.. code-block:: text
+
+   narita_psw: 272 rules run on each strip, 13.7 to 13.7 minutes a strip; 1 markers counted, 0 inside the kit's macros, 2159 in the margins
+     NW.a: 1
+   PASS the drawn NWell of 0.3 um width is marked (NW.a) and counted
+   CHECK PASS windowed_extra_fault
+
+It is in ``make check-faults``.
 
 The two markers
 ~~~~~~~~~~~~~~~

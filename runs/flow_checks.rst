@@ -3,7 +3,7 @@ Flow checks on faulty inputs
 
 CI runs ``flow/ci_checks.tcl`` on the globally placed slice in each mode, and
 ``scripts/check_floorplan`` on the same placement. On the R7 slice both pass (``flow checks in func:
-0 failed``, and likewise in ``bist`` and ``shift``). To show that each check can fail, we ran them
+0 failed``, and likewise in ``bist`` and ``shift``). To show that each check can fail, they were run
 once on faulty copies, kept under the build folder and not in the project.
 
 =====================================================  ==========================================================

@@ -85,7 +85,8 @@ of the top's configuration:
 
 After the release the run was repeated on R13 at ``-j 3``, where the command cuts the extra deck
 into parts (``extra_rules.rst``). Seven of its nine parts ended, with two M3.d markers from the
-command's black-box view of the slice and nothing else; the two longest parts had not ended when
-that record was written. Nothing in the layout was changed.
+command's black-box view of the slice and nothing else. The two longest parts did not end in that
+run nor in a second one of over four hours, and an own check on overlapping strips of the top
+stands in for them. Nothing in the layout was changed.
 
 The DRC of both levels without the extra rules, and the slice's with them, pass.

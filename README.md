@@ -26,8 +26,12 @@ item stays listed in `signoff/pending` after three attempts (`runs/closure.rst`)
 checks (`make checks`: scan shift, four-state, flat timing in every mode and corner, and the layout
 targets) all pass on R13, and so does the antenna check added after the release
 (`make strict-antenna`, which `make checks` now runs too and which adds about 70 minutes to it).
-The top's DRC with the kit's extra rules runs outside the whole runs and has a partial result
-(`runs/extra_rules.rst`). The figures below come from R13 unless named, with the sign-off figures
+The top's DRC with the kit's extra rules runs outside the whole runs: seven of its nine parts end,
+with two markers that come from the sign-off command's view of the slice, and two parts do not end
+on the whole die within a working session. Both stand as `tool:` rows in `signoff/pending`, each
+with an own check standing in, and those find nothing (`runs/extra_rules.rst`). The whole runs of
+both levels were repeated on 24 December at commit c809586, on the same R13 layout, with the same
+verdicts and figures. The figures below come from R13 unless named, with the sign-off figures
 recorded in `runs/signoff.csv` and short excerpts in `runs/signoff_excerpts.rst`. The release runs
 (`signoff run --release`) end SIGNOFF FAIL at both levels on that same item, since the release bars
 allow nothing open, and are recorded with the views' manifest in `runs/release_1_0.rst`. On a
@@ -54,7 +58,7 @@ back every view in 14 seconds.
 | Slice clock balance at the top | each slice's register mean within the top's register spread at both corners, -0.070 to -0.033 ns (slow) and -0.018 to +0.006 ns (fast) from the top's mean | `make targets` |
 | Coverage 90% of lines and branches, in CI | 99.10% and 98.73% (slice), 99.34% and 98.81% (top) | sign-off coverage |
 | Size, about 16,000 cells a slice and 15,000 in the top (79,000 in all) | 22,327 a slice and 44,168 in the top at synthesis; as routed 29,815 and 59,818, 179,078 in all | sign-off size, `runs/cell_counts.rst` |
-| Sign-off, SIGNOFF PASS at both levels | slice: SIGNOFF OPEN, 28 checks pass, mutants open; top: SIGNOFF OPEN, 29 checks pass, levels open | `runs/closure.rst`, `signoff/pending` |
+| Sign-off, SIGNOFF PASS at both levels | slice: SIGNOFF OPEN, 29 checks pass, mutants open; top: SIGNOFF OPEN, 30 checks pass, levels open (whole runs at commit c809586) | `runs/closure.rst`, `signoff/pending` |
 
 `AD_UNITS` is 96, the value in the accepted range of 96 to 192 that brings a slice nearest its
 estimate. Even so the whole design holds about 2.3 times the requirements' estimate of cells: a
@@ -66,13 +70,15 @@ slice's SAD array alone has 14,372 cells, and the coarse search 17,924 (`runs/ce
   are not signed off. The survivors and their tests are in the review table
   (`doc/design_review.rst`).
 - The top's DRC with the kit's extra rules (`make drc-extra`, outside the whole runs, which keep
-  the command's release setting without them) has a partial result on R13: seven of its nine
-  parts ended, and only the metal rules' part marked anything, M3.d twice at slice wire ends. Those
-  two come from the command's black-box view of the slice, which drops the via pads under the wire
-  ends; they stand as a `tool:` row in `signoff/pending`, and the own measure
-  `checks/extra_drc/min_area_markers` finds 0.1449 um2 of Metal3 at each against 0.144. The two
-  longest parts (the latch-up rule LU.c and the deck's remaining rules) were still running at this
-  commit (`runs/extra_rules.rst`).
+  the command's release setting without them) has no verdict. Of its nine parts, seven end on R13,
+  and only the metal rules' part marks anything: M3.d twice at slice wire ends, from the command's
+  black-box view of the slice, which drops the via pads under them. The own measure
+  `checks/extra_drc/min_area_markers` finds 0.1449 um2 of Metal3 at each against 0.144. The other
+  two parts (the latch-up rules LU.c and LU.c1, and the deck's remaining rules) run in flat mode on
+  one core each and did not end in two runs of over three and a half and over four hours; their
+  time grows much faster than the die's width. `make windowed-extra` runs the kit's whole extra deck
+  on 23 overlapping strips of the top instead, and counts no marker. Both are `tool:` rows in
+  `signoff/pending` (`runs/extra_rules.rst`).
 - Sign-off's antenna check reads the slice's abstract, which has no antenna values. The own check
   `make strict-antenna`, which counts a diode only from the layer that reaches it, finds no marker
   at either level of R13 (`runs/extra_rules.rst`).
@@ -116,7 +122,8 @@ SIGNOFF PASS counts as signed off.
 | `make handoff` | clock tree, routing, ECO (with the clock trims), fill and GDS of both levels, the slice's LEF, Liberty per corner, netlists and SPEF |
 | `make signoff` | both levels to GDS, then a whole `signoff run` of the slice and of the top, then `make checks` |
 | `make checks` | the own checks: `scan-shift`, `four-state`, `flat-timing`, `targets` and `strict-antenna` (each also a target of its own) |
-| `make drc-extra` | the top's DRC with the kit's extra rules, which its whole run leaves out as at a release (over three and a half hours), then the own measure of its minimum-area markers inside the slices (`runs/extra_rules.rst`) |
+| `make drc-extra` | the top's DRC with the kit's extra rules, which its whole run leaves out as at a release (two of its parts do not end on the whole die within a session), then the own measure of its minimum-area markers inside the slices (`runs/extra_rules.rst`) |
+| `make windowed-extra` | the kit's whole extra DRC deck on 23 overlapping strips of the top, eight at a time (about an hour), standing in for the two parts of `make drc-extra` that do not end on the whole die |
 | `make check-faults` | each own check on a bad input, which it must fail |
 | `make layout-pictures` | the routed pictures in `doc/images/` |
 | `make pictures` | the placement pictures in `doc/images/` |

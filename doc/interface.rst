@@ -426,3 +426,95 @@ drop them too. Beats that arrive for a read issued before the reset are not expe
 
 The minimum lengths are 8 ``core_clk`` cycles for ``core_rst_n`` and 4 ``ring_clk`` cycles for
 ``ring_rst_n``. Their derivation is in the section Resets of the Narita-PSW specification.
+
+Slice ports in reset
+--------------------
+
+The slice is handed on as a hardened block, so its ports have a table of their own. The values are
+those of the RTL. ``core_rst_n`` clears every slice flop with a reset asynchronously: each output
+below takes its reset value at the assertion, with no ``core_clk`` edge needed, also when the
+assertion falls between two edges. The release is synchronous to ``core_clk``, from the flop north
+of the slice, so the first rising edge that finds ``core_rst_n`` high is the first at which the slice
+runs. The reset must last at least one ``core_clk`` edge (the top holds it 8 cycles or more).
+
+A port whose value has a meaning only while another is high still has a value in every cycle, and
+the table gives it.
+
+.. list-table:: Slice outputs from the assertion of ``core_rst_n`` to the first transfer after release
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Output
+     - While ``core_rst_n`` is low
+     - After release, until the first transfer
+   * - ``blk_ready``
+     - 0
+     - 1 from the first edge that finds ``core_rst_n`` high, and it stays 1 until the first beat
+       is taken
+   * - ``cand_ready``
+     - 0
+     - 1 from the first edge that finds ``core_rst_n`` high, and it stays 1 until the first
+       candidates are taken
+   * - ``wreq_valid``
+     - 0
+     - 0 until the first window request, which follows the first candidates taken
+   * - ``wreq_data``
+     - not reset: it keeps the value that it had at the assertion (unknown after power-up)
+     - unchanged until it loads the first request, in the cycle in which ``wreq_valid`` rises
+   * - ``mv_valid``
+     - 0
+     - 0 until the first result
+   * - ``mv_data``
+     - not reset: it keeps the value that it had at the assertion (unknown after power-up)
+     - unchanged until it loads the first result, in the cycle in which ``mv_valid`` rises
+   * - ``bist_done``
+     - 0
+     - 0 until a BIST run started after the release ends
+   * - ``bist_fail``
+     - 0 (all four bits)
+     - 0 until a BIST run started after the release finds a fault. Bit k follows macro k's sticky
+       fail flag one cycle late, so it can rise during a run, before ``bist_done``; the flags are
+       cleared at the start of each run and by reset
+   * - ``scan_out``
+     - 0: tied low in the RTL. In the layout each pin follows the last flop of its chain, a flop
+       with a reset value of 0 reached through buffers or an even number of inverters, so it is 0
+       here too, whatever ``scan_en`` does
+     - 0 in the RTL. In the layout, with ``scan_en`` low, the last flop's functional value
+
+A core reset in the middle of a transfer ends it untaken: a valid output falls at once, and an input
+beat offered in that cycle is not taken. A BIST run in progress is abandoned, and its fail flags and
+``bist_done`` are cleared.
+
+.. list-table:: What the slice does with each input while ``core_rst_n`` is low
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Input
+     - While ``core_rst_n`` is low
+   * - ``core_clk``
+     - must run, at least one rising edge (the top gives 8 cycles or more). Flops without a reset,
+       such as the data registers of the port channels, are clocked but do not load
+   * - ``blk_valid``, ``blk_last``, ``blk_data``
+     - ignored: no beat is taken, since ``blk_ready`` is 0
+   * - ``cand_valid``, ``cand_data``
+     - ignored: no candidates are taken, since ``cand_ready`` is 0
+   * - ``wreq_ready``
+     - ignored: no request is valid
+   * - ``wfill_valid``
+     - ignored: no window word is written. ``wfill_sel``, ``wfill_addr`` and ``wfill_data`` pass
+       into registers without a reset, but the write that they would address stays off
+   * - ``wdone``
+     - ignored
+   * - ``mv_ready``
+     - ignored: no result is valid
+   * - ``cfg_width``, ``cfg_height``
+     - not taken: the slice's copies read 0. It takes them again at every edge from the first that
+       finds ``core_rst_n`` high
+   * - ``bist_start``
+     - ignored: a pulse during reset starts no run
+   * - ``scan_en``, ``scan_in``
+     - unread in the RTL. In the layout, flops with a reset hold their reset value whatever
+       ``scan_en`` does, and flops without one shift while ``scan_en`` is high
+   * - ``test_mode``
+     - opens the slice's clock gates while high, in reset as out of it. The slice has no reset
+       synchronizer of its own, so the bypass is the top's

@@ -214,17 +214,16 @@ include scripts/pictures.mk
 include scripts/pin_map.mk
 
 # The project's own checks of what the sign-off command does not judge: scan shift through every
-# chain, four states after reset, flat timing across both levels, the layout targets and antenna
-# rules that count a diode only from the layer that joins it
+# chain, four states after reset, flat timing across both levels, the layout targets, and the
+# stand-ins for the top's extra-rule DRC
 include checks/scan_shift/rules.mk
 include checks/four_state/rules.mk
 include checks/flat_timing/rules.mk
 include checks/targets/rules.mk
-include checks/antenna/rules.mk
 include checks/extra_drc/rules.mk
 
-OWN_CHECKS := scan-shift four-state flat-timing targets strict-antenna
-OWN_CHECK_FAULTS := scan-shift-faults four-state-faults flat-timing-bad targets-fault chain-listing-fault pin-map-fault strict-antenna-fault windowed-extra-fault
+OWN_CHECKS := scan-shift four-state flat-timing targets
+OWN_CHECK_FAULTS := scan-shift-faults four-state-faults flat-timing-bad targets-fault chain-listing-fault pin-map-fault windowed-extra-fault
 
 # Each check runs even when one before it fails, and the target fails if any did.
 .PHONY: checks check-faults

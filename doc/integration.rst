@@ -364,9 +364,6 @@ Known limitations
   top's extra-rule DRC has no sign-off verdict (run record DRC with the kit's extra rules, and
   antenna rules across the slice's edge). The slice's whole run includes the extra rules, and its
   DRC passes.
-* Sign-off's antenna check at the top reads the slice's abstract, which has no antenna values.
-  An own check with a diode counted only from the layer that reaches it finds no marker in the
-  GDS of either level.
 * The GDS holds no metal fill, and sign-off's DRC leaves the density rules out. The chip's fill
   and density check must cover the block. The rows hold plain fill cells only, because the kit's
   decap cells break rule M1.b.

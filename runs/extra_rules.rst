@@ -137,24 +137,26 @@ On a copy of the GDS whose slice lacks the via cells under the first marker, the
 0.1040 um2 and the check fails (``min-area-markers-fault``). The real polygons are 0.0009 um2 over
 the rule; nothing was changed in the layout.
 
-Antenna rules with the diode counted from its own layer
--------------------------------------------------------
+Antenna rules across the slice's edge
+-------------------------------------
 
-Sign-off's antenna check reads the router's abstract of the slice, which has no antenna values, and
-the kit's antenna deck takes a whole net as protected once a diode sits anywhere on it. The top has
-1,520 diodes beside the slice pins for the nets that cross the slice's edge.
-``make strict-antenna`` (``checks/antenna/strict_antenna``, commit 8b74f80) runs a copy of the
-kit's antenna deck, written at run time, in which a diode protects a gate only from the layer on
-which the metal reaches it, on the merged GDS of each level:
+Sign-off's antenna check runs the router's antenna check on the top's layout database, which the
+command builds from the top's DEF and the LEF files of its configuration. For the slice that is
+the abstract ``build/psw_slice/final/psw_slice.lef``, written from the routed slice by
+``flow/views_routed.tcl``. The abstract carries antenna values: ANTENNAGATEAREA on 231 of the 233
+input pins (232 lines, since ``core_rst_n`` has two layers), every input except the two unread
+top bits of ``cand_data``, and ANTENNADIFFAREA on all 85 outputs, with the partial metal areas
+and the slice's cumulative ratios. So the check does judge the nets that cross the slice's edge
+with the slice's gate areas. On R13 it reports 0 net and 0 pin violations at both levels
+(``antenna/antenna.log`` of the whole runs). An earlier version of this record said that the
+abstract has no antenna values. That was wrong, and it was never measured.
 
-.. code-block:: text
+The top has 1,520 diodes beside the slice pins for the nets that cross the slice's edge, placed
+by the flow before global routing.
 
-   psw_slice: 31 rules run, 0 markers
-   CHECK PASS strict_antenna
-   narita_psw: 31 rules run, 0 markers
-   CHECK PASS strict_antenna
-   CHECK PASS strict_antenna (both levels)
-
-The slice took 15 minutes (2.4 GB) and the top 70 minutes (5.9 GB), side by side on one core each.
-``make strict-antenna-fault`` passes a bare inverter of the kit and fails the same inverter with a
-Metal1 wire of 120 um2 on its input (Ant.b_Metal1).
+A stricter copy of the kit's antenna deck, in which a diode protects a gate only from the layer on
+which the metal reaches it, ran on the merged GDS of both levels of R13 as ``make strict-antenna``
+(commit 8b74f80) and marked nothing (31 rules, 0 markers at each level). Its rule was neither the
+kit's nor the specification's, and antennas are judged by sign-off's own check, so it was taken
+out of ``make checks``, ``make signoff`` and the project. No fault of sign-off's antenna check has
+been shown on this design, so no own check stands in for it.

@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 7bce849 (tag ``v1.0``). It holds the layout of run R13 (``closure.rst``):
+Release 1.0 is commit 7bce849. It holds the layout of run R13 (``closure.rst``):
 both levels routed to GDS at 8.70 ns, SIGNOFF OPEN at both levels with only the slice's mutant
 draw open. The release is not signed off, because the release bars allow nothing open and that
 item is still open after three attempts.

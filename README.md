@@ -17,15 +17,14 @@ levels by layer pair are in `doc/images/`.
 
 ## State
 
-This is **release 1.0** (commit 7bce849, tag `v1.0`), and the design is **not signed off**. Both levels are routed to GDS at
+This is **release 1.0** (commit 7bce849), and the design is **not signed off**. Both levels are routed to GDS at
 8.70 ns in run R13 (built by `make handoff` from commit c1614be, configuration of commit 7b14836),
 and whole `signoff run`s of both levels end SIGNOFF OPEN. Every check passes except the slice's
 mutant draw, 25 of 30 caught against a bar of 26, and the top's `levels` item, which follows the
 slice. The five surviving mutants cannot change a port, each has a test that reaches it, and the
 item stays listed in `signoff/pending` after three attempts (`runs/closure.rst`). The project's own
 checks (`make checks`: scan shift, four-state, flat timing in every mode and corner, and the layout
-targets) all pass on R13, and so does the antenna check added after the release
-(`make strict-antenna`, which `make checks` now runs too and which adds about 70 minutes to it).
+targets) all pass on R13.
 The top's DRC with the kit's extra rules runs outside the whole runs: seven of its nine parts end,
 with two markers that come from the sign-off command's view of the slice, and two parts do not end
 on the whole die within a working session. Both stand as `tool:` rows in `signoff/pending`, each
@@ -79,9 +78,6 @@ slice's SAD array alone has 14,372 cells, and the coarse search 17,924 (`runs/ce
   time grows much faster than the die's width. `make windowed-extra` runs the kit's whole extra deck
   on 23 overlapping strips of the top instead, and counts no marker. Both are `tool:` rows in
   `signoff/pending` (`runs/extra_rules.rst`).
-- Sign-off's antenna check reads the slice's abstract, which has no antenna values. The own check
-  `make strict-antenna`, which counts a diode only from the layer that reaches it, finds no marker
-  at either level of R13 (`runs/extra_rules.rst`).
 - The top's global route ends 1,461 tracks over the router's adjusted capacity, all on edges that
   still had free tracks, and detailed routing ended with no violation.
 
@@ -121,7 +117,7 @@ SIGNOFF PASS counts as signed off.
 | `make model` | the Murphi models of the window fetch protocol (needs Debian's `rumur`) |
 | `make handoff` | clock tree, routing, ECO (with the clock trims), fill and GDS of both levels, the slice's LEF, Liberty per corner, netlists and SPEF |
 | `make signoff` | both levels to GDS, then a whole `signoff run` of the slice and of the top, then `make checks` |
-| `make checks` | the own checks: `scan-shift`, `four-state`, `flat-timing`, `targets` and `strict-antenna` (each also a target of its own) |
+| `make checks` | the own checks: `scan-shift`, `four-state`, `flat-timing` and `targets` (each also a target of its own) |
 | `make drc-extra` | the top's DRC with the kit's extra rules, which its whole run leaves out as at a release (two of its parts do not end on the whole die within a session), then the own measure of its minimum-area markers inside the slices (`runs/extra_rules.rst`) |
 | `make windowed-extra` | the kit's whole extra DRC deck on 23 overlapping strips of the top, eight at a time (about an hour), standing in for the two parts of `make drc-extra` that do not end on the whole die |
 | `make check-faults` | each own check on a bad input, which it must fail |

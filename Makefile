@@ -203,6 +203,9 @@ test: bench ci-flow
 bench-sim:
 	$(SIMULATE_BENCH) designs/narita_psw.json build/bench-sim
 
+# Faults in the slice monitors' view, each of which must fail its bench run with its check's message
+include tb/monitor_faults.mk
+
 # Clock tree, routing, ECO, GDS, hand-off views and the whole sign-off runs
 include flow/backend.mk
 include flow/release.mk

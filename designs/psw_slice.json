@@ -59,6 +59,7 @@
       "rtl/top/psw_win_alloc.sv",
       "model/psw_model_pkg.sv",
       "tb/psw_tb_pkg.sv",
+      "tb/psw_slice_monitor.sv",
       "tb/psw_axi_mem.sv",
       "tb/psw_ring_driver.sv",
       "tb/psw_scoreboard.sv",

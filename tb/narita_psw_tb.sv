@@ -471,6 +471,8 @@ module narita_psw_tb;
     u_ring.read_status(status);
     if (status.bist_done !== 1'b0)
       report_error("bist: bist_done set after a core reset in a run");
+    if (resets_with_bist_fail == 0)
+      report_error("bist: no core reset between clock edges while a slice's bist_fail was set");
 
     // Request and src_sof meet: either may go first, but the run must happen
     u_ring.load(cfg, 1);
@@ -597,6 +599,7 @@ module narita_psw_tb;
     psw_config_t first_cfg;
     psw_config_t second_cfg;
     psw_scene_t scene;
+    psw_status_t status;
     int frame;
     longint update_cycle;
     power_on();
@@ -684,6 +687,33 @@ module narita_psw_tb;
     join
     write_config(first_cfg, 0);
     run_frame(first_cfg, texture_scene(seed + 4, -2, -6, 2));
+
+    // Core reset a quarter period after a clock edge, during a BIST run in which slice 2 has
+    // already set a fail bit. The stuck bit in word 0 of its full bank 0 shows at the first read,
+    // about 260 cycles into the run.
+    sram_faults = '{sram_fault(12, 0, 5, FAULT_STUCK_AT_1, 0)};
+    sram_faults_on = 1;
+    u_ring.write_config(first_cfg, 1);
+    update_cycle = u_ring.update_time;
+    while (bist_enable_cycle[12] < update_cycle)
+      @(negedge core_clk);
+    while (core_cycle < bist_enable_cycle[12] + 400)
+      @(negedge core_clk);
+    @(posedge core_clk);
+    #(period_ns / 4.0);
+    core_rst_n = 0;
+    flush_frames();
+    repeat (8) @(negedge core_clk);
+    core_rst_n = 1;
+    core_release_cycle = core_cycle;
+    sram_faults_on = 0;
+    u_ring.wait_request_done(40, status);
+    if (status.bist_done !== 1'b0 || status.bist_fail !== '0)
+      report_error($sformatf("resets: done %b, fail bits 0x%05h after a core reset in a failing run",
+                             status.bist_done, status.bist_fail));
+    run_frame(first_cfg, texture_scene(seed + 5, 5, 1, 2));
+    if (resets_with_bist_fail == 0)
+      report_error("resets: no core reset between clock edges while a slice's bist_fail was set");
   endtask
 
   // Ring-to-core transfer: resets after one and two updates, in each cycle of the handshake, and a

@@ -57,6 +57,10 @@ package psw_tb_pkg;
   // Core cycle of the last core reset assertion
   longint core_reset_cycle = 0;
 
+  // Core resets that the slice monitors saw fall between two core_clk edges while that slice's
+  // bist_fail was nonzero
+  int resets_with_bist_fail = 0;
+
   // SRAM faults, applied by the macro models while sram_faults_on is set. A fault names the macro
   // by its fail-bit number: 0..3 band macros, 4+4s+k slice s (k = 0, 1 full banks, 2 half bank,
   // 3 source buffer). A bridge makes bit_index read the stored value of partner. A neighbourhood

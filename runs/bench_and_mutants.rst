@@ -8,6 +8,157 @@ with our own behavioural model (``tb/sram_models``), which can hold a stuck or c
 BIST fault run. On the nine runs that existed before the model, the kit's macro model and ours gave
 the same logs.
 
+Slice port monitor
+------------------
+
+Each of the four slices carries a monitor of its own ports (``tb/psw_slice_monitor.sv``), bound to
+the module ``psw_slice`` and connected to its ports alone, so it runs unchanged on the RTL, on the
+sign-off command's mutant builds and on the slice netlists in gate-level simulation. It samples every
+port 1 ps after each falling edge of ``core_clk``, when the slice and the port bank north of it have
+settled, and once more 1 ps after each fall of the slice's ``core_rst_n``, before the next rising
+edge. Reset values are judged only after a fall of ``core_rst_n`` or after a clock edge that found
+it low, because the gate-level runs start from random states and all ones. The rules are those of
+the section Slice of the interface description and of its table of the slice ports in reset.
+
+A failure is reported through ``report_error`` as ``slice monitor CHECK (PATH): cycle N: ...``,
+with the instance path of the slice, so every run of the bench fails on it. Each check prints at
+most five messages in a run.
+
+.. list-table:: Checks and the faults that show them
+   :header-rows: 1
+   :widths: 16 50 22 12
+
+   * - Check
+     - Rule
+     - Fault (``+slice_monitor_fault=``)
+     - Run
+   * - ``reset_value``
+     - ``blk_ready``, ``cand_ready``, ``wreq_valid``, ``mv_valid``, ``bist_done``, ``bist_fail`` and
+       ``scan_out`` are 0 while ``core_rst_n`` is low, also 1 ps after an assertion between edges
+     - ``blk_ready_lost_reset``, ``bist_fail_in_reset``
+     - resets
+   * - ``reset_hold``
+     - ``wreq_data`` and ``mv_data`` keep their value from the assertion until their valid rises
+     - ``mv_data_in_reset``
+     - resets
+   * - ``release_ready``
+     - ``blk_ready`` and ``cand_ready`` are 0 until the first edge that finds ``core_rst_n`` high,
+       then 1 until the first transfer
+     - ``cand_ready_early``
+     - resets
+   * - ``blk_hold``
+     - a beat offered holds until ``blk_ready``. ``blk_valid`` may drop only in a cycle with
+       ``wfill_valid`` high, and the same beat must return
+     - ``blk_data_change``
+     - edges
+   * - ``blk_last``
+     - ``blk_last`` exactly on beat 31 of every block
+     - ``blk_last_early``
+     - edges
+   * - ``cand_hold``
+     - ``cand_valid`` and ``cand_data`` hold until ``cand_ready``
+     - ``cand_ready_drop``
+     - edges
+   * - ``cand_data``
+     - bits [63:62] are 0, the block index is n mod 4 for slice n and equals by x W + bx, and A and
+       B lie inside the coarse range and the quarter plane, with B equal to A only in a 1 x 1 frame
+     - ``cand_spare_bits``
+     - edges
+   * - ``wreq_hold``
+     - ``wreq_valid`` and ``wreq_data`` hold until ``wreq_ready``
+     - ``wreq_ready_drop``
+     - edges
+   * - ``wreq_single``
+     - no request is taken while another is open (from its transfer to ``wdone``)
+     - ``wdone_missed``
+     - edges
+   * - ``wreq_window``
+     - a half window is A's or B's of a block that the slice holds, and a full window lies around a
+       half winner within 4 half pixels of A or B
+     - ``wreq_origin``
+     - edges
+   * - ``wfill_request``
+     - no window word while no request is open, so none after its ``wdone``
+     - ``wdone_early``
+     - edges
+   * - ``wfill_select``
+     - ``wfill_sel`` is never 3 and is 2 for a half window, 0 or 1 for a full one
+     - ``wfill_sel_three``
+     - edges
+   * - ``wfill_address``
+     - each word lands in the modulo footprint of the open window, with at most 48 or 96 words
+     - ``wfill_addr_flip``
+     - edges
+   * - ``wfill_overlap``
+     - ``wfill_valid`` and ``blk_valid`` are never high together
+     - ``blk_valid_in_fill``
+     - edges
+   * - ``wdone_request``
+     - ``wdone`` only while a request is open, and never in a cycle with a window word
+     - ``wdone_twice``
+     - edges
+   * - ``mv_hold``
+     - ``mv_valid`` and ``mv_data`` hold until ``mv_ready``
+     - ``mv_valid_drop``
+     - backpressure
+   * - ``mv_order``
+     - each result carries the index of the oldest candidates held
+     - ``mv_index``
+     - edges
+   * - ``mv_vector``
+     - the vector lies within 12 pixels of four times A or four times B
+     - ``mv_vector``
+     - edges
+   * - ``bist_start``
+     - ``bist_start`` is a one-cycle pulse
+     - ``bist_start_long``
+     - bist
+   * - ``bist_traffic``
+     - ``bist_start`` only with no valid, no partial block, no block held and no request open, and
+       no valid while a run is in progress
+     - ``bist_start_in_traffic``
+     - edges
+   * - ``bist_done``
+     - ``bist_done`` rises only after a ``bist_start`` since the release, no sooner than 10,248
+       cycles after it, falls only after a new ``bist_start``, and is cleared before the next run
+       could end
+     - ``bist_done_drop``
+     - bist
+   * - ``bist_fail``
+     - ``bist_fail`` is 0 until a run after the release, stable while ``bist_done`` is high, and a
+       bit set during a run stays set until it ends
+     - ``bist_fail_change``
+     - bist
+
+A fault changes only what the monitor of ``u_slice0`` sees, never the design. ``make
+monitor-faults`` (``tb/monitor_faults.mk``) runs each fault in its bench run in the four-state
+simulator, on a copy of the top's design description under ``build/monitor/faults``, and counts it
+caught when the run fails and its first monitor message is that check's on ``u_slice0``. All 23
+faults were caught, each by its own check alone. With a fault name that corrupts nothing the run
+passed and the target failed.
+
+The window fill takes the slice's write path ahead of a waiting source beat (interface description,
+Where requests meet), so the top lowers ``blk_valid`` in every fill cycle while a beat waits. The
+monitor accepts that drop only in a cycle with ``wfill_valid`` high, and requires the same beat
+afterwards. No run stalls ``cand_*`` or ``wreq_*`` at any slice, so their hold checks are shown by
+the faults alone.
+
+The monitors count each core reset that falls between two ``core_clk`` edges while that slice's
+``bist_fail`` is nonzero, in ``resets_with_bist_fail`` of the bench package, and the ``bist`` and
+``resets`` runs fail if the count stays 0. The ``bist`` run counts its two resets 300 and 301
+cycles into a failing run of slice 0. The ``resets`` run adds one a quarter period after a rising
+edge, about 400 cycles into a run in which a stuck bit in slice 2's full bank 0 has set its fail
+bit, and then runs a frame.
+
+The sign-off command's design check counts the ``bind`` statement as a place where the bench reaches
+inside the design (``bench/inside``), so the design check of both levels fails with the monitor in
+the bench's file list, while every bench run passes.
+
+With the monitors the ten runs took 30.5 s together in Verilator (32.9 s before, on the same loaded
+machine), and 57 s with the build in the four-state simulator. ``signoff run
+signoff/psw_slice.toml --only gatesim`` passed all 80 runs on the slice's synthesized and final
+netlists.
+
 Bench figures
 -------------
 

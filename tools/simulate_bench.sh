@@ -25,13 +25,14 @@ print("\n".join(seen))
 PY
 python3 -c "import json,sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['plusargs']))" "$design" > "$out/runs.txt"
 top=$(python3 -c "import json,sys; print(json.load(open(sys.argv[1]))['bench']['top'])" "$design")
+defines=$(python3 -c "import json,sys; print(' '.join('-D ' + d for d in json.load(open(sys.argv[1]))['bench'].get('defines', [])))" "$design")
 
 failed=0
 while read -r plusargs; do
     name=$(echo "$plusargs" | tr -d '+' | tr ' =' ',_')
     start=$(date +%s.%N)
     status=0
-    poppy sim -f "$out/files.f" -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" --top "$top" --seed "$seed" $plusargs +period_ns=8.7 \
+    poppy sim -f "$out/files.f" -v "$cells/sg13g2_udp.v" -v "$cells/sg13g2_stdcell.v" --top "$top" --seed "$seed" $defines $plusargs +period_ns=8.7 \
         > "$out/$name.log" 2>&1 || status=$?
     seconds=$(echo "$(date +%s.%N) - $start" | bc)
     if [ "$status" -eq 0 ] && [ "$(grep -v '^\s*$' "$out/$name.log" | tail -n 1)" = "BENCH PASS" ]; then

@@ -195,13 +195,30 @@ model:
 	model/murphi/run.sh
 
 # The test command of CI
-test: bench ci-flow
+test: slice-harness-check bench ci-flow
 	@echo "test: every step passed"
 
 # The testbench in the four-state simulator, next to the sign-off command's Verilator runs
 .PHONY: bench-sim
 bench-sim:
-	$(SIMULATE_BENCH) designs/narita_psw.json build/bench-sim
+	$(SIMULATE_BENCH) designs/narita_psw.json build/bench-sim/narita_psw
+	$(SIMULATE_BENCH) designs/psw_slice.json build/bench-sim/psw_slice
+
+# The slice harness of the testbench, generated from the top's RTL, and its check in CI
+.PHONY: slice-harness slice-harness-check slice-harness-fault
+slice-harness:
+	scripts/slice_harness
+
+slice-harness-check:
+	scripts/slice_harness --check
+
+# Bad input: a top RTL with one changed line must no longer match the committed harness
+slice-harness-fault:
+	@mkdir -p $(BUILD)/slice_harness
+	@sed 's/^  \/\/ Slices$$/  \/\/ Slices, changed/' rtl/top/narita_psw.sv > $(BUILD)/slice_harness/narita_psw.sv
+	@if scripts/slice_harness --check --rtl $(BUILD)/slice_harness/narita_psw.sv; then \
+	    echo "slice-harness-fault: a changed top RTL passed"; exit 1; fi
+	@echo "slice-harness-fault: the changed top RTL failed, as it should"
 
 # Faults in the slice monitors' view, each of which must fail its bench run with its check's message
 include tb/monitor_faults.mk
@@ -226,7 +243,7 @@ include checks/targets/rules.mk
 include checks/extra_drc/rules.mk
 
 OWN_CHECKS := scan-shift four-state flat-timing targets
-OWN_CHECK_FAULTS := scan-shift-faults four-state-faults flat-timing-bad targets-fault chain-listing-fault pin-map-fault windowed-extra-fault
+OWN_CHECK_FAULTS := scan-shift-faults four-state-faults flat-timing-bad targets-fault chain-listing-fault pin-map-fault windowed-extra-fault slice-harness-fault monitor-faults
 
 # Each check runs even when one before it fails, and the target fails if any did.
 .PHONY: checks check-faults

@@ -71,7 +71,6 @@
     "files": [
       "model/psw_model_pkg.sv",
       "tb/psw_tb_pkg.sv",
-      "tb/psw_slice_monitor.sv",
       "tb/psw_axi_mem.sv",
       "tb/psw_ring_driver.sv",
       "tb/psw_scoreboard.sv",

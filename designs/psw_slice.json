@@ -40,7 +40,6 @@
       "rtl/common/psw_reset_sync.sv",
       "rtl/common/psw_sram_512x64.sv",
       "rtl/common/psw_sync.sv",
-      "rtl/top/narita_psw.sv",
       "rtl/top/psw_axi_rd.sv",
       "rtl/top/psw_band.sv",
       "rtl/top/psw_band_fill.sv",
@@ -60,6 +59,7 @@
       "model/psw_model_pkg.sv",
       "tb/psw_tb_pkg.sv",
       "tb/psw_slice_monitor.sv",
+      "tb/psw_slice_harness.sv",
       "tb/psw_axi_mem.sv",
       "tb/psw_ring_driver.sv",
       "tb/psw_scoreboard.sv",
@@ -82,7 +82,10 @@
       "+test=test_mode",
       "+test=bist_fault"
     ],
-    "timescale": "1ns/1ps"
+    "timescale": "1ns/1ps",
+    "defines": [
+      "PSW_SLICE_MONITORS"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/psw_model_pkg.sv",

@@ -225,6 +225,10 @@ The slice is placed four times and sees only the top's port bank directly north 
 inputs are registered inside the slice before use, and all outputs come from flops. The top drives
 each slice input from a flop and registers each output.
 
+On the slice's valid/ready channels an asserted valid and its data hold until the transfer, with one
+exception. The top lowers ``blk_valid`` in every cycle in which it asserts ``wfill_valid``, also
+while a beat waits, and offers the same beat again afterwards (see Where requests meet).
+
 Slice ports
 -----------
 

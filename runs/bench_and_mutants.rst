@@ -11,13 +11,23 @@ the same logs.
 Slice port monitor
 ------------------
 
-Each of the four slices carries a monitor of its own ports (``tb/psw_slice_monitor.sv``), bound to
-the module ``psw_slice`` and connected to its ports alone, so it runs unchanged on the RTL, on the
-sign-off command's mutant builds and on the slice netlists in gate-level simulation. It samples every
-port 1 ps after each falling edge of ``core_clk``, when the slice and the port bank north of it have
-settled, and once more 1 ps after each fall of the slice's ``core_rst_n``, before the next rising
-edge. Reset values are judged only after a fall of ``core_rst_n`` or after a clock edge that found
-it low, because the gate-level runs start from random states and all ones. The rules are those of
+Each of the four slices has a monitor of its own ports (``tb/psw_slice_monitor.sv``). The slice's
+sign-off runs the top's testbench on the slice harness (``tb/psw_slice_harness.sv``), which
+``scripts/slice_harness`` generates from ``rtl/top/narita_psw.sv``: the same RTL under the name
+``psw_slice_harness``, with a monitor instance beside each slice on the same nets. The bench takes the
+harness under the define ``PSW_SLICE_MONITORS``, which only the slice's design description sets. The
+monitors therefore run in every run of the slice's bench, coverage and mutant checks, and in its
+gate-level simulation on the slice netlists, and the bench never reaches inside the design under
+test. The top's own runs take ``narita_psw`` itself, without monitors, because there the slice ports
+lie inside the design. ``make slice-harness-check``, part of ``make test``, fails when the committed
+harness is anything but the top's RTL with the four monitors (``make slice-harness-fault`` shows it
+failing on a changed top RTL).
+
+A monitor samples every port 1 ps after each falling edge of ``core_clk``, when the slice and the
+port bank north of it have settled, and once more 1 ps after each fall of the slice's
+``core_rst_n``, before the next rising edge. Reset values are judged only after a fall of
+``core_rst_n`` or after a clock edge that found it low, because the gate-level runs start from
+random states and all ones. The rules are those of
 the section Slice of the interface description and of its table of the slice ports in reset.
 
 A failure is reported through ``report_error`` as ``slice monitor CHECK (PATH): cycle N: ...``,
@@ -132,7 +142,7 @@ most five messages in a run.
 
 A fault changes only what the monitor of ``u_slice0`` sees, never the design. ``make
 monitor-faults`` (``tb/monitor_faults.mk``) runs each fault in its bench run in the four-state
-simulator, on a copy of the top's design description under ``build/monitor/faults``, and counts it
+simulator, on a copy of the slice's design description under ``build/monitor/faults``, and counts it
 caught when the run fails and its first monitor message is that check's on ``u_slice0``. All 23
 faults were caught, each by its own check alone. With a fault name that corrupts nothing the run
 passed and the target failed.
@@ -150,14 +160,13 @@ cycles into a failing run of slice 0. The ``resets`` run adds one a quarter peri
 edge, about 400 cycles into a run in which a stuck bit in slice 2's full bank 0 has set its fail
 bit, and then runs a frame.
 
-The sign-off command's design check counts the ``bind`` statement as a place where the bench reaches
-inside the design (``bench/inside``), so the design check of both levels fails with the monitor in
-the bench's file list, while every bench run passes.
+A first version bound the monitor to the module ``psw_slice``. Every bench run passed with it, but
+the sign-off command's design check counts a ``bind`` as a place where the bench reaches inside the
+design (``bench/inside``) and failed at both levels, so the monitors moved into the harness.
 
 With the monitors the ten runs took 30.5 s together in Verilator (32.9 s before, on the same loaded
-machine), and 57 s with the build in the four-state simulator. ``signoff run
-signoff/psw_slice.toml --only gatesim`` passed all 80 runs on the slice's synthesized and final
-netlists.
+machine). ``signoff run signoff/psw_slice.toml --only gatesim`` passed all 80 runs on the slice's
+synthesized and final netlists with the bound monitor, and again with the harness (GATESIM_RESULT).
 
 Bench figures
 -------------

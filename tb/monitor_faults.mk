@@ -35,11 +35,12 @@ monitor-faults: $(foreach entry,$(MONITOR_FAULTS),$(MONITOR_FAULT_DIR)/$(firstwo
 	@if grep -qv '^caught' $^; then echo "monitor-faults: not caught:" $$(grep -hv '^caught' $^ | awk '{print $$2}'); exit 1; fi
 	@echo "monitor-faults: every fault was caught"
 
-# A copy of the top's design description whose only run is the fault's
+# A copy of the slice's design description, whose bench runs on the slice harness, with the
+# fault's run alone
 $(MONITOR_FAULT_DIR)/%.result: FORCE
 	@rm -rf $(MONITOR_FAULT_DIR)/$* && mkdir -p $(MONITOR_FAULT_DIR)/$*
 	@python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); d["bench"]["plusargs"] = [sys.argv[2]]; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
-	    designs/narita_psw.json "+test=$(call monitor_fault_field,$*,2) +slice_monitor_fault=$*" $(MONITOR_FAULT_DIR)/$*/design.json
+	    designs/psw_slice.json "+test=$(call monitor_fault_field,$*,2) +slice_monitor_fault=$*" $(MONITOR_FAULT_DIR)/$*/design.json
 	@status=0; $(SIMULATE_BENCH) $(MONITOR_FAULT_DIR)/$*/design.json $(MONITOR_FAULT_DIR)/$* > $(MONITOR_FAULT_DIR)/$*/summary.txt 2>&1 || status=$$?; \
 	check=$(call monitor_fault_field,$*,3); \
 	first=$$(cat $(MONITOR_FAULT_DIR)/$*/*.log | grep -o 'slice monitor [a-z_]* ([^)]*)' | head -n 1); \

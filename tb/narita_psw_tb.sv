@@ -79,7 +79,14 @@ module narita_psw_tb;
   always @(posedge core_clk)
     core_cycle++;
 
+  // The slice's sign-off runs this bench on the slice harness, the top's RTL with a monitor beside
+  // each slice (scripts/slice_harness). The top's own runs take narita_psw itself, where a monitor
+  // of the slice ports would reach inside the design under test, so they run without monitors.
+`ifdef PSW_SLICE_MONITORS
+  psw_slice_harness dut (
+`else
   narita_psw dut (
+`endif
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .m_axi_arvalid (m_axi_arvalid),
@@ -471,8 +478,10 @@ module narita_psw_tb;
     u_ring.read_status(status);
     if (status.bist_done !== 1'b0)
       report_error("bist: bist_done set after a core reset in a run");
+`ifdef PSW_SLICE_MONITORS
     if (resets_with_bist_fail == 0)
       report_error("bist: no core reset between clock edges while a slice's bist_fail was set");
+`endif
 
     // Request and src_sof meet: either may go first, but the run must happen
     u_ring.load(cfg, 1);
@@ -712,8 +721,10 @@ module narita_psw_tb;
       report_error($sformatf("resets: done %b, fail bits 0x%05h after a core reset in a failing run",
                              status.bist_done, status.bist_fail));
     run_frame(first_cfg, texture_scene(seed + 5, 5, 1, 2));
+`ifdef PSW_SLICE_MONITORS
     if (resets_with_bist_fail == 0)
       report_error("resets: no core reset between clock edges while a slice's bist_fail was set");
+`endif
   endtask
 
   // Ring-to-core transfer: resets after one and two updates, in each cycle of the handshake, and a

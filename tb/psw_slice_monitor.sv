@@ -1,4 +1,4 @@
-// Slice port checks, bound to every placement of psw_slice
+// Slice port checks, one instance beside each slice in the slice harness
 module psw_slice_monitor (
   input logic        core_clk,
   input logic        core_rst_n,
@@ -131,10 +131,8 @@ module psw_slice_monitor (
     int position;
     last = '{default: '0};
     slice_path = $sformatf("%m");
-    position = slice_path.len() - 1;
-    while (position > 0 && slice_path.getc(position) != 8'h2E)
-      position--;
-    if (position > 0)
+    position = slice_path.len() - 8;
+    if (position > 0 && slice_path.substr(position, slice_path.len() - 1) == "_monitor")
       slice_path = slice_path.substr(0, position - 1);
     slice_number = psw_tb_pkg::digit_after(slice_path, "u_slice");
     if (slice_number < 0)
@@ -788,31 +786,3 @@ module psw_slice_monitor (
   end
 
 endmodule
-
-bind psw_slice psw_slice_monitor u_monitor (
-  .core_clk    (core_clk),
-  .core_rst_n  (core_rst_n),
-  .blk_valid   (blk_valid),
-  .blk_ready   (blk_ready),
-  .blk_data    (blk_data),
-  .blk_last    (blk_last),
-  .cand_valid  (cand_valid),
-  .cand_ready  (cand_ready),
-  .cand_data   (cand_data),
-  .wreq_valid  (wreq_valid),
-  .wreq_ready  (wreq_ready),
-  .wreq_data   (wreq_data),
-  .wfill_valid (wfill_valid),
-  .wfill_sel   (wfill_sel),
-  .wfill_addr  (wfill_addr),
-  .wdone       (wdone),
-  .mv_valid    (mv_valid),
-  .mv_ready    (mv_ready),
-  .mv_data     (mv_data),
-  .cfg_width   (cfg_width),
-  .cfg_height  (cfg_height),
-  .bist_start  (bist_start),
-  .bist_done   (bist_done),
-  .bist_fail   (bist_fail),
-  .scan_out    (scan_out)
-);

@@ -130,9 +130,12 @@ module psw_slice_monitor (
   initial begin
     int position;
     last = '{default: '0};
+    // Some simulators name the initial block's scope too, so cut at the instance's suffix
     slice_path = $sformatf("%m");
-    position = slice_path.len() - 8;
-    if (position > 0 && slice_path.substr(position, slice_path.len() - 1) == "_monitor")
+    position = 0;
+    while (position + 8 <= slice_path.len() && slice_path.substr(position, position + 7) != "_monitor")
+      position++;
+    if (position > 0 && position + 8 <= slice_path.len())
       slice_path = slice_path.substr(0, position - 1);
     slice_number = psw_tb_pkg::digit_after(slice_path, "u_slice");
     if (slice_number < 0)

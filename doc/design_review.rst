@@ -2,13 +2,13 @@
 Narita-PSW design review
 ========================
 
-The plan was reviewed against the requirements before any design work, and the changes that followed
-were reviewed a second time. Each finding below was shown with a failing case. The table keeps the
-case, its severity, the fix and the test or run that covers it, with its state. "Passed" names a run
-that has passed, "planned" a test or run that is defined but has not run to a pass yet, and "open" a
-finding that nothing covers yet. The testbench states come from one Verilator run of each test (seed
-1), the protocol model states from one run of the model checker, and the layout states from the runs
-in the run table.
+The plan was reviewed against the requirements before any design work, the changes that followed
+were reviewed a second time, and release 1.0 a third time. Each finding below was shown with a
+failing case. The table keeps the case, its severity, the fix and the test or run that covers it,
+with its state. "Passed" names a run that has passed, "planned" a test or run that is defined but
+has not run to a pass yet, and "open" a finding that nothing covers yet. The testbench states come
+from one Verilator run of each test (seed 1), the protocol model states from one run of the model
+checker, and the layout states from the runs in the run table.
 
 Plan review
 ===========
@@ -194,14 +194,78 @@ Second review
      - The ring clears ``bist_start`` in the shadow when the core acknowledges it.
      - Testbench run ``bist``, with a core reset after the run (passed)
 
+Third review
+============
+
+The review of release 1.0 (commit 7bce849, layout R13) found five more items. None needed a change
+of the RTL or the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The interface gave port values during a reset for the top only, although the slice is handed
+       on as a hardened block. Slice mutant 14 (the slice's ``bist_fail`` register loses its reset)
+       keeps the last run's fail bits on the slice's ``bist_fail`` port from the assertion of
+       ``core_rst_n`` to the next ``core_clk`` edge. The pending row and this review said that no
+       survivor can change a port, which was wrong for that part of a cycle.
+     - medium
+     - The interface description has a table of every slice output from the asynchronous
+       assertion of ``core_rst_n`` to the first transfer after release, and of what the slice does
+       with each input meanwhile, taken from the RTL. The pending row is removed.
+     - Slice monitors of R3-2 in every run of the slice's bench. Slice mutant draw with them: mutant
+       14 caught, 26 of 30 (passed)
+   * - R3-2
+     - The top's testbench judged the slices only through the top's ports, so a slice output that
+       was wrong for part of a cycle, or a protocol slip that the top absorbed, passed unseen.
+     - medium
+     - A monitor beside each of the four slices checks every cycle: the reset values, the
+       valid/ready rules of the block, candidate, window request and result ports, the window fill
+       against the open request, and ``bist_done`` and ``bist_fail``. It runs in the slice's
+       sign-off on a harness generated from the top's RTL, also on the slice netlists, because a
+       monitor bound inside the top fails the sign-off rule that the bench stays outside its
+       design. The ``bist`` and ``resets`` runs reset a slice between clock edges while its
+       ``bist_fail`` is set, and fail if that never happened.
+     - Slice bench and gate-level simulation with the monitors (passed), ``make monitor-faults``:
+       23 faults in the monitors' view, each caught by its own check (passed), ``make
+       slice-harness-check`` in CI (passed)
+   * - R3-3
+     - The README named a tag ``v1.0`` that the repository does not hold.
+     - low
+     - Releases are named by their commit.
+     - README and release records (passed)
+   * - R3-4
+     - The records said that sign-off's antenna check reads a slice abstract without antenna values.
+       The abstract that the top's configuration names carries ANTENNAGATEAREA on 231 of 233 input
+       pins and ANTENNADIFFAREA on all 85 outputs.
+     - low
+     - The run record DRC with the kit's extra rules, and antenna rules across the slice's edge, the
+       README and the integration notes are corrected.
+     - Antenna check of the whole runs of both levels on R13, 0 net and 0 pin violations (passed)
+   * - R3-5
+     - ``make strict-antenna`` held both levels to a stricter copy of the kit's antenna deck, a rule
+       that is neither the kit's nor the specification's.
+     - low
+     - The check is taken out of ``make checks``, ``make signoff`` and the project. No fault of the
+       sign-off command's antenna check has been shown, so nothing stands in for it.
+     - ``make checks`` and the whole runs without it (passed)
+
 Mutant survivors
 ================
 
-The sign-off command plants 30 mutants in each level's RTL and runs the testbench on each. Five
-survive in the slice, against the 26 of 30 that its bar asks for, and three survive in the top,
-which is above its bar. Each slice survivor has a test that drives the design into the state that
-the mutant changes, and each stays listed in ``signoff/pending`` with the reason why no port can
-show it. The runs are the slice's and the top's mutant draws of run R13.
+The sign-off command plants 30 mutants in each level's RTL, and 20 more in its control logic, and
+runs the testbench on each. The slice's draws are those of its whole and release runs on R13 at
+commit d8674d1, with the slice monitors (R3-2): 26 of 30 and 18 of 20 caught, against bars of 26
+and 14. The top's draws are those of its whole and release runs at the same commit: 27 of 30 and 16 of 20
+caught, against the same bars. The table gives
+each survivor's change, what it does at the ports, and the test that drives the design into the
+state that it changes.
 
 .. list-table::
    :header-rows: 1
@@ -209,33 +273,80 @@ show it. The runs are the slice's and the top's mutant draws of run R13.
 
    * - Mutant
      - Change
-     - Why no port shows it
+     - Effect at the ports
      - Test that reaches it
    * - slice 2
      - An extra write to one half-row flop group of source buffer half 0 at beat 16
-     - Beat 18 of the same block always overwrites it before the half is marked full. A half is
-       read only once beat 31 has filled it, and the top ends every block after 32 beats.
+     - None while every block has 32 beats, which the interface requires and the slice monitors
+       check (``blk_last``). Beat 18 of the same block overwrites the group before the half is
+       marked full, and a half is read only once beat 31 has filled it.
      - Every block of every testbench run, and the reset runs, which start a block anew after a
        core reset
    * - slice 5
      - The best-position check ignores a search clear
-     - A clear is registered from a launch, a launch needs an idle search, and the search goes idle
-       only after its last finish, so a clear comes at least five cycles after a finish. The
-       smallest gap over all ten testbench runs was exactly five cycles.
+     - None. A clear is registered from a launch, a launch needs an idle search, and the search
+       goes idle only after its last finish, so a clear comes at least five cycles after a finish.
+       The smallest gap over all ten testbench runs was exactly five cycles.
      - Every search of the workload run and the frame-edge runs
-   * - slice 14
-     - The slice's ``bist_fail`` register loses its reset
-     - It differs only from the reset's assertion to the next clock edge, when it loads the
-       already cleared collar bits. Its only reader, the port bank's register, is reset at the same
-       instant, and the slice's ``bist_fail`` has a meaning only while ``bist_done`` is 1.
-     - Testbench run ``bist``, core resets 300 and 301 cycles into a failing BIST run
    * - slice 22
      - The search sequencer's ``run_band_iy`` loses its reset
-     - Equivalent at the sequencer's ports: an equivalence proof of the module with and without the
-       reset passes, while the command's own prover gave up after eight frames.
+     - None. Every search start clears it, and every step that reads it follows a start. The
+       command's prover did not decide it within its time.
      - Testbench runs ``resets`` and ``bist``, which reset the core with ``run_band_iy`` at 10
    * - slice 30
      - The source collar's ``access_read`` loses its reset
-     - The first clock edge in reset loads it with 0, because its inputs are reset, and its only
-       reader is held in reset. Every core reset spans at least eight clock cycles.
+     - None while the reset spans a ``core_clk`` edge, which the interface requires. That edge
+       loads it with 0, because its inputs are reset. After a reset with no edge (possible only in
+       test mode, where the reset pipeline is bypassed) a stale read could stay pending, the collar
+       would compare one word, and ``bist_fail`` could rise three cycles after the release.
      - Testbench run ``bist``, a core reset just after a source-buffer read
+   * - slice 96 (control)
+     - Bit 3 of the BIST sequencer's address is inverted at the end of a run
+     - None at the slice ports. Only the macros' ``A_BIST_ADDR`` pins differ, while the BIST port
+       is idle, until the next start clears the address.
+     - Testbench runs ``bist`` and ``bist_fault``, which end several runs
+   * - slice 105 (control)
+     - The source buffer reports half 1 as full whenever it is the read half
+     - It shows only if a slice holds a block's candidates before the last beat of that block has
+       reached half 1, when the search would read an incomplete block and the result would be
+       wrong. The mutant survives every testbench run, so that never happened there. The interface
+       does not order the two ports, and no proof shows that the top cannot do it, so this stays a
+       listed weakness.
+     - Every second block of every testbench run
+   * - top 2
+     - The port bank's window request channel of slice 0 takes a request while its skid is full
+     - None while a slice keeps at most one request outstanding, which the slice monitors check
+       (``wreq_single``): the skid of that channel then never fills.
+     - Every window request of every run
+   * - top 7
+     - A masked coarse position gets a SAD of 0xfef in place of 0xfff in the ranking
+     - A masked (out-of-plane) position could be ranked ahead of an in-plane one whose coarse SAD
+       is 0xff0 or more, and become a candidate. No run has a block whose in-plane SADs all reach
+       that value, and the effect is not excluded.
+     - The frame-edge runs, which mask positions at every edge
+   * - top 20
+     - The band lets a coarse read enable go in a cycle in which a fill writes
+     - No read tag is taken in that cycle, so no read data are used. What the macro wrapper does
+       with both enables in one cycle was not analysed; every run passes with it.
+     - Every band fill during a coarse search
+   * - top 90 (control)
+     - Lane 2 of slice 3's SAD array is clocked while the lane is inactive
+     - None seen. It changes only the lane's accumulators in cycles whose sums are not used, and
+       power. The command's prover did not decide it.
+     - Every search of slice 3
+   * - top 94 (control)
+     - The configuration capture loads the shadow in every cycle except the capture cycle
+     - The shadow changes only on an update while no request is up, so the captured value differs
+       only after a later update, which raises its own request and capture. Whether a frame can
+       start between the two was not analysed; the handshake runs pass with it.
+     - Testbench run ``handshake``
+   * - top 106 (control)
+     - The skid flag of slice 0's window request channel loses its reset
+     - None while the reset spans a ``core_clk`` edge, which loads it with 0 because its output
+       register is reset. After a reset with no edge (test mode only) a stale request could appear.
+     - Every reset run
+   * - top 108 (control)
+     - The band fill's busy flag ignores rows still to be written of an issued request
+     - The flag holds off BIST and a frame change, so the mutant could let either start while band
+       beats are still to arrive. No run met that window, and it is not excluded.
+     - Testbench runs ``bist`` and ``frame_change``, with BIST and frame starts during traffic

@@ -88,6 +88,7 @@ Record                           Decision
 ``first_full_pass.rst``          run R12: flow fixes from R11's runs, whole runs and own checks
 ``closure.rst``                  run R13: outline at 52% routed, budgets, clock trims, spares
 ``release_1_0.rst``              release 1.0: the release runs, views and their read-back
+``release_1_1.rst``              release 1.1: slice monitors, passing whole and release runs
 ``extra_rules.rst``              the top's DRC with the kit's extra rules, its stand-ins, and antenna
                                  rules across the slice's edge
 ================================ ==================================================================

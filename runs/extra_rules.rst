@@ -44,6 +44,11 @@ largest resident size sampled every 30 s; the least free memory on the machine w
 GB in the first run. On the slice alone the same two parts take 47 minutes (extra0) and 62 minutes
 (extra4).
 
+A third run (24 December, ``-j 4``, from 09:24, with signoff 1.6d as before) tried the ``tool:``
+rows again on the same GDS. It ended as the second: the seven other parts ended with the same two
+M3.d markers and nothing else, and extra0 and extra4 were still running after 4 hours 50 minutes,
+when the run was stopped to free the cores for the whole sign-off runs. Both rows stay open.
+
 Run time of the two parts
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

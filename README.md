@@ -17,28 +17,41 @@ levels by layer pair are in `doc/images/`.
 
 ## State
 
-This is **release 1.0** (commit 7bce849), and the design is **not signed off**. Both levels are routed to GDS at
-8.70 ns in run R13 (built by `make handoff` from commit c1614be, configuration of commit 7b14836),
-and whole `signoff run`s of both levels end SIGNOFF OPEN. Every check passes except the slice's
-mutant draw, 25 of 30 caught against a bar of 26, and the top's `levels` item, which follows the
-slice. The five surviving mutants cannot change a port, each has a test that reaches it, and the
-item stays listed in `signoff/pending` after three attempts (`runs/closure.rst`). The project's own
-checks (`make checks`: scan shift, four-state, flat timing in every mode and corner, and the layout
-targets) all pass on R13.
-The top's DRC with the kit's extra rules runs outside the whole runs: seven of its nine parts end,
-with two markers that come from the sign-off command's view of the slice, and two parts do not end
-on the whole die within a working session. Both stand as `tool:` rows in `signoff/pending`, each
-with an own check standing in, and those find nothing (`runs/extra_rules.rst`). The whole runs of
-both levels were repeated on 24 December at commit c809586, on the same R13 layout, with the same
-verdicts and figures. The figures below come from R13 unless named, with the sign-off figures
-recorded in `runs/signoff.csv` and short excerpts in `runs/signoff_excerpts.rst`. The release runs
-(`signoff run --release`) end SIGNOFF FAIL at both levels on that same item, since the release bars
-allow nothing open, and are recorded with the views' manifest in `runs/release_1_0.rst`. On a
-clean clone of the release commit with an empty HOME, `make signoff` repeated R13 in 38 minutes
-(the same routed DEFs, the same verdicts, every own check passing) and `make release` built and read
-back every view in 14 seconds.
+This is **release 1.1**, commit d8674d1 for the design, testbench, constraints and sign-off
+configuration (later commits change only records), and it is **signed off**. It holds the layout of
+run R13, unchanged since release 1.0 (commit 7bce849): both levels routed to GDS at 8.70 ns, built by
+`make handoff` from commit c1614be with the configuration of commit 7b14836. At commit d8674d1 the
+whole `signoff run`s (with `--record`) and the release runs (`--release`) end SIGNOFF PASS at both
+levels:
 
-| Target (specification) | Measured (run R13) | Source |
+```
+SIGNOFF PASS psw_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+SIGNOFF PASS psw_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults       (--release)
+SIGNOFF PASS narita_psw: 30 passed; not applicable: frozen, rebuilt, faults, record
+SIGNOFF PASS narita_psw: 31 passed; not applicable: frozen, rebuilt, faults       (--release)
+```
+
+Release 1.0 was open on one item, the slice's mutant draw (25 of 30 against a bar of 26). The slice
+ports now have a table of their values in reset in the interface description, and the top's
+testbench has a monitor beside each of the four slices, which checks the slice interface in every
+cycle. The monitors run in the slice's sign-off, on a harness generated from the top's RTL, because
+a monitor inside `narita_psw` would reach inside the top's design (`runs/bench_and_mutants.rst`).
+They catch the lost reset of the slice's `bist_fail`, and the draw is 26 of 30. The survivors of
+both levels, with their effect at the ports, are in the review table (`doc/design_review.rst`). The
+project's own checks (`make checks`: scan shift, four-state, flat timing in every mode and corner,
+and the layout targets) pass on R13. The release is recorded with its views' manifest in
+`runs/release_1_1.rst`, the sign-off figures in `runs/signoff.csv`, and short excerpts in
+`runs/signoff_excerpts.rst`. On a clean clone of commit d8674d1 with an empty HOME, `make signoff THREADS=4` rebuilt both levels
+byte for byte (both routed DEFs equal R13's), repeated SIGNOFF PASS at both levels and passed every
+own check in 2 h 21 min on a shared machine, and `make release` read back all 26 views in 68 s, with
+the SHA-256 of release 1.0 in 24 of them. The two GDS files differ only in the time stamps of their
+library and structure headers, at the same size.
+
+Two `tool:` rows stay open in `signoff/pending`, outside the release runs: the top's DRC with the
+kit's extra rules has no verdict from the sign-off command, and own checks stand in for it (Open
+items below).
+
+| Target (specification) | Measured (run R13, sign-off runs at commit d8674d1) | Source |
 |---|---|---|
 | Core clock 8.70 ns, func and bist, slow corner (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | sign-off setup slack +0.875 ns (slice), +0.088 ns (top, with the slice's views); flat timing across both levels +0.173 ns | whole sign-off runs, `make flat-timing` |
 | Hold at the fast corner, 50 ps uncertainty | +0.068 ns (slice), +0.023 ns (top); flat +0.052 ns, set by the top's `m_axi_rready` output | whole sign-off runs, `make flat-timing` |
@@ -57,7 +70,7 @@ back every view in 14 seconds.
 | Slice clock balance at the top | each slice's register mean within the top's register spread at both corners, -0.070 to -0.033 ns (slow) and -0.018 to +0.006 ns (fast) from the top's mean | `make targets` |
 | Coverage 90% of lines and branches, in CI | 99.10% and 98.73% (slice), 99.34% and 98.81% (top) | sign-off coverage |
 | Size, about 16,000 cells a slice and 15,000 in the top (79,000 in all) | 22,327 a slice and 44,168 in the top at synthesis; as routed 29,815 and 59,818, 179,078 in all | sign-off size, `runs/cell_counts.rst` |
-| Sign-off, SIGNOFF PASS at both levels | slice: SIGNOFF OPEN, 29 checks pass, mutants open; top: SIGNOFF OPEN, 30 checks pass, levels open (whole runs at commit c809586) | `runs/closure.rst`, `signoff/pending` |
+| Sign-off, SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, in the whole and the release runs at commit d8674d1; slice mutants 26 of 30 and 18 of 20, top 27 of 30 and 16 of 20 | `runs/release_1_1.rst`, `runs/signoff.csv` |
 
 `AD_UNITS` is 96, the value in the accepted range of 96 to 192 that brings a slice nearest its
 estimate. Even so the whole design holds about 2.3 times the requirements' estimate of cells: a
@@ -65,19 +78,24 @@ slice's SAD array alone has 14,372 cells, and the coarse search 17,924 (`runs/ce
 
 ### Open items
 
-- The slice's mutant draw catches 25 of 30 (bar 26), so the slice and, through `levels`, the top
-  are not signed off. The survivors and their tests are in the review table
-  (`doc/design_review.rst`).
-- The top's DRC with the kit's extra rules (`make drc-extra`, outside the whole runs, which keep
-  the command's release setting without them) has no verdict. Of its nine parts, seven end on R13,
-  and only the metal rules' part marks anything: M3.d twice at slice wire ends, from the command's
-  black-box view of the slice, which drops the via pads under them. The own measure
+- The top's DRC with the kit's extra rules (`make drc-extra`) has no verdict from the sign-off
+  command. The release runs leave the extra rules out, as the command does at a release of over
+  10,000 cells, and the slice's whole run passes with them. At the top, seven of the nine parts end
+  on R13, and only the metal rules' part marks anything: M3.d twice at slice wire ends, from the
+  command's black-box view of the slice, which drops the via pads under them. The own measure
   `checks/extra_drc/min_area_markers` finds 0.1449 um2 of Metal3 at each against 0.144. The other
   two parts (the latch-up rules LU.c and LU.c1, and the deck's remaining rules) run in flat mode on
-  one core each and did not end in two runs of over three and a half and over four hours; their
-  time grows much faster than the die's width. `make windowed-extra` runs the kit's whole extra deck
-  on 23 overlapping strips of the top instead, and counts no marker. Both are `tool:` rows in
+  one core each and did not end in three runs of 3 h 36 min, 4 h 41 min and 4 h 50 min; their time
+  grows much faster than the die's width. `make windowed-extra` runs the kit's whole extra deck on
+  23 overlapping strips of the top instead, and counts no marker. Both are `tool:` rows in
   `signoff/pending` (`runs/extra_rules.rst`).
+- Mutant survivors: four of the slice's 30 and two of its 20 control mutants, and three of 30 and four of 20 at
+  the top, each within its bar. Slice mutant 105 would change a result if a slice held a block's
+  candidates before that block's last beat, which no run did and nothing proves impossible. The
+  review table lists each survivor with its effect at the ports.
+- The top's own sign-off runs the testbench without the slice monitors, since they would reach
+  inside its design. The same runs with the monitors pass in the slice's sign-off on the harness,
+  which `make slice-harness-check` holds equal to the top's RTL.
 - The top's global route ends 1,461 tracks over the router's adjusted capacity, all on edges that
   still had free tracks, and detailed routing ended with no violation.
 
@@ -110,10 +128,12 @@ SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of CI: `signoff run --only lock,design,bench,coverage,mutants` at both levels, then `make ci-flow` |
+| `make test` | the test command of CI: `make slice-harness-check`, `signoff run --only lock,design,bench,coverage,mutants` at both levels, then `make ci-flow` |
 | `make ci-flow` | synthesis of both levels, the slice through global placement with the flow checks, equivalence of that netlist with the RTL, `signoff run --early` on both levels, and the floorplan and scan check |
 | `make slice top` | both levels through detailed placement, with the slice's views for the top |
-| `make bench-sim` | every testbench run in the four-state simulator (all ten pass in about 9 s) |
+| `make bench-sim` | every testbench run in the four-state simulator, on the top and on the slice harness with its monitors |
+| `make monitor-faults` | 23 faults in the slice monitors' view, each of which must fail its run with its own check's message |
+| `make slice-harness`, `make slice-harness-check` | the slice harness of the testbench, generated from the top's RTL, and the CI check that the committed one equals it |
 | `make model` | the Murphi models of the window fetch protocol (needs Debian's `rumur`) |
 | `make handoff` | clock tree, routing, ECO (with the clock trims), fill and GDS of both levels, the slice's LEF, Liberty per corner, netlists and SPEF |
 | `make signoff` | both levels to GDS, then a whole `signoff run` of the slice and of the top, then `make checks` |

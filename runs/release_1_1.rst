@@ -99,6 +99,14 @@ corners, and the layout targets):
    CHECK PASS targets (0 failed)
    checks: every own check passed
 
+Views
+-----
+
+``make release-record RUN=R13``, with the two release runs as the readers, wrote the manifest
+(``release_manifest.rst``) at commit 51f6dc1, whose design files are those of d8674d1. It read back
+all 26 views. 24 have the SHA-256 of release 1.0's manifest; the two GDS files have the same size
+and differ from 1.0's only in the time stamps of the GDS merge.
+
 From a clean checkout
 ---------------------
 

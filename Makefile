@@ -181,8 +181,11 @@ clean:
 FORCE:
 
 # Verification: the sign-off command's function checks on both levels, coverage included, each run
-# in its own folder
-SIGNOFF_JOBS ?= 8
+# in its own folder. Four jobs, since the mutant check's proofs have a fixed limit of CPU time and a
+# loaded machine stretches it: the proof that slice mutant 15 changes no output took 13.2 s of its
+# 20 s at eight jobs beside four other busy cores, 18 s with all 15 cores busy, and once, in CI at
+# eight jobs, did not end (Testbench, mutants and coverage: Proofs under load).
+SIGNOFF_JOBS ?= 4
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench model test

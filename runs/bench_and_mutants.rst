@@ -219,6 +219,38 @@ half a cycle. Three flops lose their reset but reload from reset logic before th
 item stands in ``signoff/pending`` with these reasons. The top's mutant run takes about six minutes
 at six jobs, and the slice's about three.
 
+Proofs under load
+~~~~~~~~~~~~~~~~~
+
+The command replaces a mutant that a proof shows to change no output, and each proof runs under a
+fixed limit of CPU time: 12 s for a first attempt and 20 s for the sequential proof, as the
+command lines in ``mutants/proofs`` give them. A run with the command's ``patience`` at 2 wrote the
+same limits. Slice mutant 15 (bit 3 of ``rows + k`` stuck at 1 in the sequencer's lane-active
+compare) is such a mutant: the first attempt uses its 12 s without a decision in every run, and the
+sequential proof decides it. That proof's time, from its log's command file to its end, on 24 December
+on this machine (15 cores, no SMT):
+
+==================================================  =========  ===========  ==============
+Run of the slice's mutant check                     Jobs       Proof time   Result
+==================================================  =========  ===========  ==============
+whole run at d8674d1, beside a second whole run     6          17.2 s       proved
+and a clean build
+``--only mutants`` beside the top's extra-rule DRC  8          13.3 s       proved
+(4 cores); CPU time 13.2 s
+``--only mutants``, with all 15 cores busy          8          18.0 s       proved
+``--only mutants``, the same time                   3          13.2 s       proved
+CI on a clean checkout of 3e47a7b                   8          not known   not decided
+==================================================  =========  ===========  ==============
+
+The CPU time of the proof grows with the machine's load, and in the CI run it did not end: mutant
+15 then counted as a survivor, the slice's draw caught 25 of 30 against the bar of 26, and CI
+failed. The other four survivors of that draw (2, 5, 22 and 30) change nothing at the ports in any
+use that the interface allows (the review's table of mutant survivors), so no test can add the
+missing catch. ``make test``, which CI runs, now gives the bench checks four jobs in place of
+eight, and ``.ci/run`` prints the host's cores and load at its start. This lowers the load that
+the check puts on itself but does not bound a host's other load, and the draw keeps no margin: one
+more undecided proof fails it.
+
 Coverage
 --------
 

@@ -181,11 +181,8 @@ clean:
 FORCE:
 
 # Verification: the sign-off command's function checks on both levels, coverage included, each run
-# in its own folder. Four jobs, since the mutant check's proofs have a fixed limit of CPU time and a
-# loaded machine stretches it: the proof that slice mutant 15 changes no output took 13.2 s of its
-# 20 s at eight jobs beside four other busy cores, 18 s with all 15 cores busy, and once, in CI at
-# eight jobs, did not end (Testbench, mutants and coverage: Proofs under load).
-SIGNOFF_JOBS ?= 4
+# in its own folder
+SIGNOFF_JOBS ?= 8
 BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench model test
@@ -198,7 +195,7 @@ model:
 	model/murphi/run.sh
 
 # The test command of CI
-test: slice-harness-check bench ci-flow
+test: slice-harness-check bench mutant-lockstep mutant-lockstep-fault ci-flow
 	@echo "test: every step passed"
 
 # The testbench in the four-state simulator, next to the sign-off command's Verilator runs
@@ -244,9 +241,10 @@ include checks/four_state/rules.mk
 include checks/flat_timing/rules.mk
 include checks/targets/rules.mk
 include checks/extra_drc/rules.mk
+include checks/mutant_lockstep/rules.mk
 
-OWN_CHECKS := scan-shift four-state flat-timing targets
-OWN_CHECK_FAULTS := scan-shift-faults four-state-faults flat-timing-bad targets-fault chain-listing-fault pin-map-fault windowed-extra-fault slice-harness-fault monitor-faults
+OWN_CHECKS := scan-shift four-state flat-timing targets mutant-lockstep
+OWN_CHECK_FAULTS := scan-shift-faults four-state-faults flat-timing-bad targets-fault chain-listing-fault pin-map-fault windowed-extra-fault slice-harness-fault monitor-faults mutant-lockstep-fault
 
 # Each check runs even when one before it fails, and the target fails if any did.
 .PHONY: checks check-faults

@@ -320,14 +320,22 @@ state that it changes.
      - Every window request of every run
    * - top 7
      - A masked coarse position gets a SAD of 0xfef in place of 0xfff in the ranking
-     - A masked (out-of-plane) position could be ranked ahead of an in-plane one whose coarse SAD
-       is 0xff0 or more, and become a candidate. No run has a block whose in-plane SADs all reach
-       that value, and the effect is not excluded.
+     - None. The ranking key is the mask bit above the SAD, so every masked position ranks after
+       every unmasked one, and the mutant only reorders masked positions among themselves. The
+       block's own column and row are always inside the searched span, so the best position is
+       never masked; when the second best is masked, ``b_found`` is 0 and the candidate register
+       repeats the best one in place of it. (An earlier version of this row said that a masked
+       position could rank ahead of an unmasked SAD of 0xff0 or more; the mask bit rules that out.)
      - The frame-edge runs, which mask positions at every edge
    * - top 20
      - The band lets a coarse read enable go in a cycle in which a fill writes
-     - No read tag is taken in that cycle, so no read data are used. What the macro wrapper does
-       with both enables in one cycle was not analysed; every run passes with it.
+     - None. No read tag is taken in a fill cycle, since ``rd_ready`` is 0. The three macros that
+       the fill does not write read a word, and the written one gets ``A_REN`` with ``A_WEN``, which
+       the kit's macro model describes as a write with write-through: the write is the same. Either
+       way ``A_DOUT`` changes at the clock edge after the fill cycle's macro inputs, so the changed
+       word reaches the read-data register one cycle after the last read before the fill has been
+       returned, and the next returned read is one issued after the fill cycle, which loads
+       ``A_DOUT`` again. Only the macros' power changes.
      - Every band fill during a coarse search
    * - top 90 (control)
      - Lane 2 of slice 3's SAD array is clocked while the lane is inactive
@@ -347,6 +355,11 @@ state that it changes.
      - Every reset run
    * - top 108 (control)
      - The band fill's busy flag ignores rows still to be written of an issued request
-     - The flag holds off BIST and a frame change, so the mutant could let either start while band
-       beats are still to arrive. No run met that window, and it is not excluded.
+     - The flag holds off BIST and a frame change through the core's idle flag, which also needs
+       the AXI read master idle: no request waiting, no burst outstanding and no beat in its
+       register. The mutant can therefore make the idle flag rise one cycle early only, in the
+       cycle after a band row's last beat, when that beat ends all AXI traffic and no block is in
+       flight. The beat's band write is then two clock edges from the macro. Whether a BIST or
+       frame start from that cycle can meet that write was not analysed; the mutant survives every
+       run.
      - Testbench runs ``bist`` and ``frame_change``, with BIST and frame starts during traffic

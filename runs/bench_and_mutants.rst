@@ -219,37 +219,61 @@ half a cycle. Three flops lose their reset but reload from reset logic before th
 item stands in ``signoff/pending`` with these reasons. The top's mutant run takes about six minutes
 at six jobs, and the slice's about three.
 
-Proofs under load
-~~~~~~~~~~~~~~~~~
+The proof of slice mutant 15
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The command replaces a mutant that a proof shows to change no output, and each proof runs under a
-fixed limit of CPU time: 12 s for a first attempt and 20 s for the sequential proof, as the
-command lines in ``mutants/proofs`` give them. A run with the command's ``patience`` at 2 wrote the
-same limits. Slice mutant 15 (bit 3 of ``rows + k`` stuck at 1 in the sequencer's lane-active
-compare) is such a mutant: the first attempt uses its 12 s without a decision in every run, and the
-sequential proof decides it. That proof's time, from its log's command file to its end, on 24 December
-on this machine (15 cores, no SMT):
+Slice mutant 15 sets bit 3 of ``rows + k`` for lane 1 in the sequencer's lane-active compare. At
+full resolution (16 rows) lane 1 then stays active for the steps after its last row, which only
+opens the clock gate of its accumulators. The three phase sums of that last row are read at the
+finish, one a cycle, before the first extra clock edge, and the next band clears all three sums
+at the lane's first step, so no output changes. The command counts such a mutant as equivalent
+once its proof ends, and the draw reaches the bar of 26 of 30 only with it: the other four
+survivors (2, 5, 22 and 30) change nothing at the ports in any use that the interface allows
+(the review's table of mutant survivors).
 
-==================================================  =========  ===========  ==============
-Run of the slice's mutant check                     Jobs       Proof time   Result
-==================================================  =========  ===========  ==============
-whole run at d8674d1, beside a second whole run     6          17.2 s       proved
-and a clean build
-``--only mutants`` beside the top's extra-rule DRC  8          13.3 s       proved
-(4 cores); CPU time 13.2 s
-``--only mutants``, with all 15 cores busy          8          18.0 s       proved
-``--only mutants``, the same time                   3          13.2 s       proved
-CI on a clean checkout of 3e47a7b                   8          not known   not decided
-==================================================  =========  ===========  ==============
+The command runs that proof under a fixed limit of 20 s of CPU time (its command files in
+``mutants/proofs``), which its ``patience`` does not raise: a run with ``patience = 2`` wrote the
+same limit. Eleven runs of the slice's mutant check on 24 December, all with the same RTL and
+bench:
 
-The CPU time of the proof grows with the machine's load, and in the CI run it did not end: mutant
-15 then counted as a survivor, the slice's draw caught 25 of 30 against the bar of 26, and CI
-failed. The other four survivors of that draw (2, 5, 22 and 30) change nothing at the ports in any
-use that the interface allows (the review's table of mutant survivors), so no test can add the
-missing catch. ``make test``, which CI runs, now gives the bench checks four jobs in place of
-eight, and ``.ci/run`` prints the host's cores and load at its start. This lowers the load that
-the check puts on itself but does not bound a host's other load, and the draw keeps no margin: one
-more undecided proof fails it.
+==================================================  =====  ==============  ============
+Run                                                 Jobs   Proof time      Mutant 15
+==================================================  =====  ==============  ============
+whole and release runs at d8674d1, clean-checkout   4-8    17.2 s (whole)  equivalent
+``make signoff``, CI check of 3e47a7b (4 runs)
+CI at 3e47a7b                                       8      not known       survivor
+``--only mutants``: patience 2, all cores busy,     8, 3   12.9 to 18.0 s  equivalent
+at three jobs, beside the extra-rule DRC (5 runs)
+clean checkout of 583be24 (``.ci/run``)             4      20 s, stopped   survivor
+==================================================  =====  ==============  ============
+
+The proof time runs from its command file to the end of its log; one run sampled 13.2 s of CPU
+time. The command's recorded proof command, run outside it on the files of one run, took 12.6,
+14.9 and 17.0 s of CPU in three runs side by side. So the same design reads 26 or 25 of 30
+depending on the machine's load, and fewer jobs did not help (the run at four jobs stopped). The
+item is a ``tool:`` row in ``signoff/pending``; a run in which the proof ends passes it with a
+note that nothing fails under the row.
+
+An own proof was tried first. Both slices were read with the SRAM macros cut out (their outputs
+shared inputs), each clock gate turned into an enable of the registers behind it, and the miter
+written for ABC from a start of zeros. For lanes 2 and 3, whose gates also need half resolution,
+signal correspondence alone proves the same change in seconds. For lane 1, the drawn mutant, six
+runs of ABC's engines (property-directed reachability with and without abstraction, and
+interpolation, up to 45 minutes each) ended undecided, so no own proof stands in.
+
+``make mutant-lockstep`` (``checks/mutant_lockstep/lockstep``) stands in instead. It runs the
+slice's bench with a second slice beside each of the four, built from the RTL with the mutant,
+taking the same inputs, and compares every output at both edges of ``core_clk``. The BIST fault
+run is left out, since its checks count every SRAM model and it runs no search. It shows no effect
+under the bench's inputs, not under all inputs:
+
+.. code-block:: text
+
+   CHECK PASS mutant_lockstep: lane 1, bit 3 of the bound stuck at 1: 9 runs (+test=bist_fault left out), 3350020 samples of 4 slices, no output differs
+
+Its bad input, the same bit stuck at 0, leaves lane 1 without rows, and ``make
+mutant-lockstep-fault`` sees the outputs differ (``test_search``: slice 1 in 19,798 of 82,921
+samples). Both run in ``make test``.
 
 Coverage
 --------

@@ -18,8 +18,8 @@ levels by layer pair are in `doc/images/`.
 ## State
 
 This is **release 1.1**, commit d8674d1 for the design, testbench, constraints and sign-off
-configuration (later commits change only records), and it is **signed off**. It holds the layout of
-run R13, unchanged since release 1.0 (commit 7bce849): both levels routed to GDS at 8.70 ns, built by
+configuration (later commits change records, CI's test and the pending list), and it is **signed
+off** by the runs below. It holds the layout of run R13, unchanged since release 1.0 (commit 7bce849): both levels routed to GDS at 8.70 ns, built by
 `make handoff` from commit c1614be with the configuration of commit 7b14836. At commit d8674d1 the
 whole `signoff run`s (with `--record`) and the release runs (`--release`) end SIGNOFF PASS at both
 levels:
@@ -47,9 +47,12 @@ own check in 2 h 21 min on a shared machine, and `make release` read back all 26
 the SHA-256 of release 1.0 in 24 of them. The two GDS files differ only in the time stamps of their
 library and structure headers, at the same size.
 
-Two `tool:` rows stay open in `signoff/pending`, outside the release runs: the top's DRC with the
-kit's extra rules has no verdict from the sign-off command, and own checks stand in for it (Open
-items below).
+Three `tool:` rows stand in `signoff/pending` (Open items below). Two are outside the release
+runs: the top's DRC with the kit's extra rules has no verdict from the sign-off command, and own
+checks stand in for it. The third is the slice's mutant draw: it reaches its bar only when the
+command's proof of one mutant ends within a fixed CPU-time limit, which it did in 9 of 11 runs,
+including all four above, and not in CI at 3e47a7b. A run in which the proof does not end gives
+SIGNOFF OPEN on that row, not SIGNOFF PASS.
 
 | Target (specification) | Measured (run R13, sign-off runs at commit d8674d1) | Source |
 |---|---|---|
@@ -91,8 +94,19 @@ slice's SAD array alone has 14,372 cells, and the coarse search 17,924 (`runs/ce
   `signoff/pending` (`runs/extra_rules.rst`).
 - Mutant survivors: four of the slice's 30 and two of its 20 control mutants, and three of 30 and four of 20 at
   the top, each within its bar. Slice mutant 105 would change a result if a slice held a block's
-  candidates before that block's last beat, which no run did and nothing proves impossible. The
-  review table lists each survivor with its effect at the ports.
+  candidates before that block's last beat, which no run did and nothing proves impossible. Top
+  mutants 94 (configuration capture) and 108 (band fill busy flag) are only partly analysed; top 7
+  and 20 change nothing at the ports. The review table lists each survivor with its effect at the
+  ports.
+- The slice's mutant draw keeps no margin (`tool:` row `psw_slice:mutants:all`). Mutant 15 only
+  clocks lane 1's accumulators after their sums are read, and counts only once the command's proof
+  shows that it changes no output. That proof runs under a fixed limit of 20 s of CPU time and
+  took 12.6 to 18 s here. In CI at 3e47a7b and on a clean checkout of 583be24 it did not end, and
+  the draw caught 25 of 30 against 26. The other four survivors change nothing at the ports in any
+  use that the interface allows, so no test can add a catch. An own proof did not end in 45
+  minutes. `make mutant-lockstep` stands in: the bench with a mutated copy beside each slice shows
+  no output difference in 3,350,020 samples, which covers the bench's inputs only (Testbench,
+  mutants and coverage, section The proof of slice mutant 15).
 - The top's own sign-off runs the testbench without the slice monitors, since they would reach
   inside its design. The same runs with the monitors pass in the slice's sign-off on the harness,
   which `make slice-harness-check` holds equal to the top's RTL.
@@ -128,12 +142,13 @@ SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
-| `make test` | the test command of CI: `make slice-harness-check`, `signoff run --only lock,design,bench,coverage,mutants` at both levels, then `make ci-flow` |
+| `make test` | the test command of CI: `make slice-harness-check`, `signoff run --only lock,design,bench,coverage,mutants` at both levels, `make mutant-lockstep` and its fault, then `make ci-flow` |
 | `make ci-flow` | synthesis of both levels, the slice through global placement with the flow checks, equivalence of that netlist with the RTL, `signoff run --early` on both levels, and the floorplan and scan check |
 | `make slice top` | both levels through detailed placement, with the slice's views for the top |
 | `make bench-sim` | every testbench run in the four-state simulator, on the top and on the slice harness with its monitors |
 | `make monitor-faults` | 23 faults in the slice monitors' view, each of which must fail its run with its own check's message |
 | `make slice-harness`, `make slice-harness-check` | the slice harness of the testbench, generated from the top's RTL, and the CI check that the committed one equals it |
+| `make mutant-lockstep`, `make mutant-lockstep-fault` | the bench with a copy of each slice that carries slice mutant 15, every output compared at both clock edges (stand-in for the `tool:` row of the slice's mutant draw), and its bad input |
 | `make model` | the Murphi models of the window fetch protocol (needs Debian's `rumur`) |
 | `make handoff` | clock tree, routing, ECO (with the clock trims), fill and GDS of both levels, the slice's LEF, Liberty per corner, netlists and SPEF |
 | `make signoff` | both levels to GDS, then a whole `signoff run` of the slice and of the top, then `make checks` |

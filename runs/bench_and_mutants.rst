@@ -233,7 +233,7 @@ survivors (2, 5, 22 and 30) change nothing at the ports in any use that the inte
 
 The command runs that proof under a fixed limit of 20 s of CPU time (its command files in
 ``mutants/proofs``), which its ``patience`` does not raise: a run with ``patience = 2`` wrote the
-same limit. Eleven runs of the slice's mutant check on 24 December, all with the same RTL and
+same limit. Thirteen runs of the slice's mutant check on 24 December, all with the same RTL and
 bench:
 
 ==================================================  =====  ==============  ============
@@ -245,6 +245,8 @@ CI at 3e47a7b                                       8      not known       survi
 ``--only mutants``: patience 2, all cores busy,     8, 3   12.9 to 18.0 s  equivalent
 at three jobs, beside the extra-rule DRC (5 runs)
 clean checkout of 583be24 (``.ci/run``)             4      20 s, stopped   survivor
+clean checkout of 4a24567 (``.ci/run``), release    8      not measured    equivalent
+run of the slice at 4a24567 (2 runs)
 ==================================================  =====  ==============  ============
 
 The proof time runs from its command file to the end of its log; one run sampled 13.2 s of CPU

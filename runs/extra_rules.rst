@@ -49,6 +49,10 @@ rows again on the same GDS. It ended as the second: the seven other parts ended 
 M3.d markers and nothing else, and extra0 and extra4 were still running after 4 hours 50 minutes,
 when the run was stopped to free the cores for the whole sign-off runs. Both rows stay open.
 
+A fourth run (24 December, ``-j 4``, from 16:06, signoff 1.6d, the same GDS) ended the seven other
+parts again with only the two M3.d markers. extra0 and extra4, started at 16:17, were still running
+at 20:00, when this record was written, and the end of the session stops them.
+
 Run time of the two parts
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

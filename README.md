@@ -50,9 +50,10 @@ library and structure headers, at the same size.
 Three `tool:` rows stand in `signoff/pending` (Open items below). Two are outside the release
 runs: the top's DRC with the kit's extra rules has no verdict from the sign-off command, and own
 checks stand in for it. The third is the slice's mutant draw: it reaches its bar only when the
-command's proof of one mutant ends within a fixed CPU-time limit, which it did in 9 of 11 runs,
+command's proof of one mutant ends within a fixed CPU-time limit, which it did in 11 of 13 runs,
 including all four above, and not in CI at 3e47a7b. A run in which the proof does not end gives
-SIGNOFF OPEN on that row, not SIGNOFF PASS.
+SIGNOFF OPEN on that row, not SIGNOFF PASS. A release run of the slice with the row, at commit
+4a24567, ended SIGNOFF PASS with the command's note that nothing fails under it.
 
 | Target (specification) | Measured (run R13, sign-off runs at commit d8674d1) | Source |
 |---|---|---|
@@ -88,7 +89,7 @@ slice's SAD array alone has 14,372 cells, and the coarse search 17,924 (`runs/ce
   command's black-box view of the slice, which drops the via pads under them. The own measure
   `checks/extra_drc/min_area_markers` finds 0.1449 um2 of Metal3 at each against 0.144. The other
   two parts (the latch-up rules LU.c and LU.c1, and the deck's remaining rules) run in flat mode on
-  one core each and did not end in three runs of 3 h 36 min, 4 h 41 min and 4 h 50 min; their time
+  one core each and did not end in four runs of 3 h 36 min, 4 h 41 min, 4 h 50 min and over 3 h 40 min; their time
   grows much faster than the die's width. `make windowed-extra` runs the kit's whole extra deck on
   23 overlapping strips of the top instead, and counts no marker. Both are `tool:` rows in
   `signoff/pending` (`runs/extra_rules.rst`).

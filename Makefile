@@ -232,6 +232,7 @@ include scripts/cell_counts.mk
 include scripts/chain_listing.mk
 include scripts/pictures.mk
 include scripts/pin_map.mk
+include scripts/power_breakdown.mk
 
 # The project's own checks of what the sign-off command does not judge: scan shift through every
 # chain, four states after reset, flat timing across both levels, the layout targets, and the

@@ -123,6 +123,7 @@ module psw_slice_harness
   psw_ring_core u_ring_core (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .test_en           (test_mode),
     .req               (ring_req),
     .shadow_cfg        (shadow_cfg),
     .shadow_bist_start (shadow_bist_start),
@@ -148,6 +149,7 @@ module psw_slice_harness
   psw_top_bist u_bist (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
+    .test_en          (test_mode),
     .bist_request     (bist_request),
     .core_idle        (core_idle),
     .between_frames   (between_frames),
@@ -170,7 +172,10 @@ module psw_slice_harness
   logic         intake_blk_last;
   logic         quarter_valid;
   logic         quarter_ready;
+  // Written by the intake in eight gated groups
+  /* verilator lint_off MULTIDRIVEN */
   logic [127:0] quarter_pixels;
+  /* verilator lint_on MULTIDRIVEN */
   logic [7:0]   quarter_bx;
   logic [7:0]   quarter_by;
   logic [13:0]  quarter_index;
@@ -180,6 +185,7 @@ module psw_slice_harness
   psw_src_intake u_intake (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .test_en        (test_mode),
     .cfg_width      (cfg.width_blocks),
     .cfg_height     (cfg.height_blocks),
     .cfg_loaded     (cfg_valid),
@@ -230,6 +236,7 @@ module psw_slice_harness
   psw_coarse_search u_search (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .test_en         (test_mode),
     .cfg_width       (cfg.width_blocks),
     .cfg_height      (cfg.height_blocks),
     .frame_start     (frame_start),
@@ -258,6 +265,7 @@ module psw_slice_harness
   psw_band u_band (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .test_en         (test_mode),
     .wr_valid        (band_wr_valid),
     .wr_macro        (band_wr_macro),
     .wr_addr         (band_wr_addr),
@@ -292,6 +300,7 @@ module psw_slice_harness
   psw_band_fill u_band_fill (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .test_en           (test_mode),
     .frame_start       (frame_start),
     .bist_run          (bist_run),
     .cfg_width         (cfg.width_blocks),
@@ -315,6 +324,7 @@ module psw_slice_harness
   psw_axi_rd u_axi (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .test_en           (test_mode),
     .bist_run          (bist_run),
     .axi_idle          (axi_idle),
     .band_req_valid    (band_req_valid),
@@ -369,6 +379,7 @@ module psw_slice_harness
   psw_win_alloc u_alloc (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .test_en           (test_mode),
     .cfg_width         (cfg.width_blocks),
     .cfg_height        (cfg.height_blocks),
     .cfg_full_base     (cfg.ref_full_base),
@@ -401,6 +412,7 @@ module psw_slice_harness
   psw_result_merge u_merge (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .test_en        (test_mode),
     .frame_start    (frame_start),
     .mv_valid       (merge_mv_valid),
     .mv_ready       (merge_mv_ready),
@@ -443,6 +455,7 @@ module psw_slice_harness
   psw_slice_port u_port0 (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .test_en           (test_mode),
     .top_blk_valid     (intake_blk_valid[0]),
     .top_blk_ready     (intake_blk_ready[0]),
     .top_blk_data      (intake_blk_data),
@@ -494,6 +507,7 @@ module psw_slice_harness
   psw_slice_port u_port1 (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .test_en           (test_mode),
     .top_blk_valid     (intake_blk_valid[1]),
     .top_blk_ready     (intake_blk_ready[1]),
     .top_blk_data      (intake_blk_data),
@@ -545,6 +559,7 @@ module psw_slice_harness
   psw_slice_port u_port2 (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .test_en           (test_mode),
     .top_blk_valid     (intake_blk_valid[2]),
     .top_blk_ready     (intake_blk_ready[2]),
     .top_blk_data      (intake_blk_data),
@@ -596,6 +611,7 @@ module psw_slice_harness
   psw_slice_port u_port3 (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .test_en           (test_mode),
     .top_blk_valid     (intake_blk_valid[3]),
     .top_blk_ready     (intake_blk_ready[3]),
     .top_blk_data      (intake_blk_data),

@@ -11,6 +11,7 @@ module psw_bist_collar
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              test_en,
   input  bist_cmd_t         cmd,
   input  logic [63:0]       rdata,
   output logic              bist_en,
@@ -66,31 +67,63 @@ module psw_bist_collar
   // 64 data pins.
   assign bist_din = {8{din_byte}};
 
-  // Expected data, aligned with the read-data register
+  // Expected data, aligned with the read-data register. The expected bytes
+  // and the compare load only around a read, so they sit still while the
+  // memory serves the function.
   logic       access_read;
   logic       rdata_read;
+  logic       compare_valid;
   logic [7:0] access_expect;
   logic [7:0] rdata_expect;
+  logic       access_clk;
+  logic       rdata_clk;
+  logic       compare_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       access_read <= 1'b0;
       rdata_read <= 1'b0;
+      compare_valid <= 1'b0;
     end else begin
       access_read <= bist_men && bist_ren;
       rdata_read <= access_read;
+      compare_valid <= rdata_read;
     end
   end
 
-  always_ff @(posedge clk) begin
+  psw_clock_gate u_access_gate (
+    .clk     (clk),
+    .en      (bist_men && bist_ren),
+    .test_en (test_en),
+    .gclk    (access_clk)
+  );
+
+  psw_clock_gate u_rdata_gate (
+    .clk     (clk),
+    .en      (access_read),
+    .test_en (test_en),
+    .gclk    (rdata_clk)
+  );
+
+  psw_clock_gate u_compare_gate (
+    .clk     (clk),
+    .en      (rdata_read || compare_valid),
+    .test_en (test_en),
+    .gclk    (compare_clk)
+  );
+
+  always_ff @(posedge access_clk) begin
     access_expect <= din_byte;
+  end
+
+  always_ff @(posedge rdata_clk) begin
     rdata_expect <= access_expect;
   end
 
   // Compare
   logic [7:0] byte_mismatch;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge compare_clk or negedge rst_n) begin
     if (!rst_n) begin
       byte_mismatch <= '0;
     end else begin

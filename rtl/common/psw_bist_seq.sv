@@ -10,6 +10,7 @@ module psw_bist_seq
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_en,
   input  logic                     start,
   output bist_cmd_t                cmd,
   output logic                     busy,
@@ -70,8 +71,19 @@ module psw_bist_seq
                        && (second_op || !element_two_ops);
   assign run_end = element_end && element == LAST_ELEMENT && background == 2'd3;
 
+  // The sequencer's registers hold from the end of a run to the next start,
+  // which covers the whole of normal operation.
+  logic run_clk;
+
+  psw_clock_gate u_run_gate (
+    .clk     (clk),
+    .en      (phase != IDLE || start),
+    .test_en (test_en),
+    .gclk    (run_clk)
+  );
+
   // Phase and position
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
       count <= '0;
@@ -84,16 +96,14 @@ module psw_bist_seq
     end else begin
       case (phase)
         IDLE: begin
-          if (start) begin
-            phase <= OPEN;
-            count <= '0;
-            background <= '0;
-            element <= '0;
-            second_op <= 1'b0;
-            addr <= '0;
-            busy <= 1'b1;
-            done <= 1'b0;
-          end
+          phase <= OPEN;
+          count <= '0;
+          background <= '0;
+          element <= '0;
+          second_op <= 1'b0;
+          addr <= '0;
+          busy <= 1'b1;
+          done <= 1'b0;
         end
 
         OPEN: begin
@@ -138,7 +148,7 @@ module psw_bist_seq
   end
 
   // Broadcast command
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       cmd <= '0;
     end else begin
@@ -154,13 +164,13 @@ module psw_bist_seq
   end
 
   // Run length, saturating
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       cycles <= '0;
-    end else if (phase == IDLE && start) begin
+    end else if (phase == IDLE) begin
       cycles <= '0;
-    end else if (busy && cycles != '1) begin
-      cycles <= cycles + 1'b1;
+    end else begin
+      cycles <= cycles + BIST_CYCLES_W'(cycles != '1);
     end
   end
 

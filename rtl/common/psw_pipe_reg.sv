@@ -4,6 +4,7 @@ module psw_pipe_reg #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_en,
   input  logic             in_valid,
   output logic             in_ready,
   input  logic [WIDTH-1:0] in_data,
@@ -45,18 +46,35 @@ module psw_pipe_reg #(
     end
   end
 
-  // Data
-  always_ff @(posedge clk) begin
-    if (out_free) begin
-      if (skid_valid) begin
-        out_data <= skid_data;
-      end else if (in_fire) begin
-        out_data <= in_data;
-      end
-    end
-    if (!out_free && in_fire) begin
-      skid_data <= in_data;
-    end
+  // Data, each register on a gate of its own
+  logic out_load;
+  logic skid_load;
+  logic out_clk;
+  logic skid_clk;
+
+  assign out_load = out_free && (skid_valid || in_fire);
+  assign skid_load = !out_free && in_fire;
+
+  psw_clock_gate u_out_gate (
+    .clk     (clk),
+    .en      (out_load),
+    .test_en (test_en),
+    .gclk    (out_clk)
+  );
+
+  psw_clock_gate u_skid_gate (
+    .clk     (clk),
+    .en      (skid_load),
+    .test_en (test_en),
+    .gclk    (skid_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= skid_valid ? skid_data : in_data;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_data <= in_data;
   end
 
 endmodule

@@ -3,6 +3,7 @@
 module psw_best_select (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        test_mode,
 
   input  logic        clear,
   input  logic        tag,
@@ -42,7 +43,18 @@ module psw_best_select (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Only a finishing group is read a cycle later, so the check registers load
+  // on finish_valid alone. The sequencer drives it from flops.
+  logic check_clk;
+
+  psw_clock_gate u_check_gate (
+    .clk     (core_clk),
+    .en      (finish_valid),
+    .test_en (test_mode),
+    .gclk    (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
     for (int c = 0; c < 3; c++) begin
       check_inside[c] <= row_inside && (finish_ix + 4'(c) >= x_low) && (finish_ix + 4'(c) <= x_high);
       check_sad[c] <= finish_sad[c];
@@ -82,7 +94,17 @@ module psw_best_select (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // A group is read only behind group_valid
+  logic group_clk;
+
+  psw_clock_gate u_group_gate (
+    .clk     (core_clk),
+    .en      (check_valid),
+    .test_en (test_mode),
+    .gclk    (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
     group_inside <= pick_inside;
     group_sad <= pick_sad;
     group_ix <= pick_ix;

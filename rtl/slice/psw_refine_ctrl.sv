@@ -7,6 +7,7 @@
 module psw_refine_ctrl (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        test_mode,
 
   input  logic        next_cand_valid,
   output logic        next_cand_take,
@@ -71,21 +72,27 @@ module psw_refine_ctrl (
   logic        on_b;
   logic        b_is_a;
 
+  logic        cand_clk;
+
   assign b_is_a = (a_dx == b_dx) && (a_dy == b_dy);
-
-  always_ff @(posedge core_clk) begin
-    if (next_cand_take) begin
-      a_dx <= next_cand[7:0];
-      a_dy <= next_cand[15:8];
-      b_dx <= next_cand[23:16];
-      b_dy <= next_cand[31:24];
-      block_x <= next_cand[39:32];
-      block_y <= next_cand[47:40];
-      index <= next_cand[61:48];
-    end
-  end
-
   assign next_cand_take = (state == IDLE) && next_cand_valid;
+
+  psw_clock_gate u_cand_gate (
+    .clk     (core_clk),
+    .en      (next_cand_take),
+    .test_en (test_mode),
+    .gclk    (cand_clk)
+  );
+
+  always_ff @(posedge cand_clk) begin
+    a_dx <= next_cand[7:0];
+    a_dy <= next_cand[15:8];
+    b_dx <= next_cand[23:16];
+    b_dy <= next_cand[31:24];
+    block_x <= next_cand[39:32];
+    block_y <= next_cand[47:40];
+    index <= next_cand[61:48];
+  end
 
   // Window geometry of the next search
   logic              next_level;
@@ -105,27 +112,40 @@ module psw_refine_ctrl (
   assign win_cand_x = best_tag ? b_dx : a_dx;
   assign win_cand_y = best_tag ? b_dy : a_dy;
 
-  always_ff @(posedge core_clk) begin
-    case (state)
-      HALF_ORIGIN: begin
-        origin_x <= $signed({3'b0, block_x, 3'b0}) + $signed({{5{cand_x[7]}}, cand_x, 1'b0}) - 14'sd4;
-        origin_y <= $signed({3'b0, block_y, 3'b0}) + $signed({{5{cand_y[7]}}, cand_y, 1'b0}) - 14'sd4;
-        limit_x <= $signed({3'b0, width_blocks, 3'b0}) - 14'sd8;
-        limit_y <= $signed({3'b0, height_blocks, 3'b0}) - 14'sd8;
-      end
-      FULL_CENTRE: begin
-        centre_x <= $signed({{4{win_cand_x[7]}}, win_cand_x, 2'b0}) + $signed({9'b0, best_ix, 1'b0}) - 14'sd8;
-        centre_y <= $signed({{4{win_cand_y[7]}}, win_cand_y, 2'b0}) + $signed({9'b0, best_iy, 1'b0}) - 14'sd8;
-      end
-      FULL_ORIGIN: begin
-        origin_x <= $signed({2'b0, block_x, 4'b0}) + centre_x - 14'sd4;
-        origin_y <= $signed({2'b0, block_y, 4'b0}) + centre_y - 14'sd4;
-        limit_x <= $signed({2'b0, width_blocks, 4'b0}) - 14'sd16;
-        limit_y <= $signed({2'b0, height_blocks, 4'b0}) - 14'sd16;
-      end
-      default: begin
-      end
-    endcase
+  logic origin_clk;
+  logic centre_clk;
+
+  psw_clock_gate u_origin_gate (
+    .clk     (core_clk),
+    .en      ((state == HALF_ORIGIN) || (state == FULL_ORIGIN)),
+    .test_en (test_mode),
+    .gclk    (origin_clk)
+  );
+
+  psw_clock_gate u_centre_gate (
+    .clk     (core_clk),
+    .en      (state == FULL_CENTRE),
+    .test_en (test_mode),
+    .gclk    (centre_clk)
+  );
+
+  always_ff @(posedge origin_clk) begin
+    if (state == FULL_ORIGIN) begin
+      origin_x <= $signed({2'b0, block_x, 4'b0}) + centre_x - 14'sd4;
+      origin_y <= $signed({2'b0, block_y, 4'b0}) + centre_y - 14'sd4;
+      limit_x <= $signed({2'b0, width_blocks, 4'b0}) - 14'sd16;
+      limit_y <= $signed({2'b0, height_blocks, 4'b0}) - 14'sd16;
+    end else begin
+      origin_x <= $signed({3'b0, block_x, 3'b0}) + $signed({{5{cand_x[7]}}, cand_x, 1'b0}) - 14'sd4;
+      origin_y <= $signed({3'b0, block_y, 3'b0}) + $signed({{5{cand_y[7]}}, cand_y, 1'b0}) - 14'sd4;
+      limit_x <= $signed({3'b0, width_blocks, 3'b0}) - 14'sd8;
+      limit_y <= $signed({3'b0, height_blocks, 3'b0}) - 14'sd8;
+    end
+  end
+
+  always_ff @(posedge centre_clk) begin
+    centre_x <= $signed({{4{win_cand_x[7]}}, win_cand_x, 2'b0}) + $signed({9'b0, best_ix, 1'b0}) - 14'sd8;
+    centre_y <= $signed({{4{win_cand_y[7]}}, win_cand_y, 2'b0}) + $signed({9'b0, best_iy, 1'b0}) - 14'sd8;
   end
 
   // Valid offsets of the 9 positions along one axis
@@ -150,16 +170,30 @@ module psw_refine_ctrl (
   logic [2:0]  next_offset;
   logic [7:0]  next_x_range;
   logic [7:0]  next_y_range;
+  logic        window_clk;
 
+  psw_clock_gate u_window_gate (
+    .clk     (core_clk),
+    .en      (state == WINDOW),
+    .test_en (test_mode),
+    .gclk    (window_clk)
+  );
+
+  // next_request and result feed the port skid buffers, whose data registers
+  // load every cycle under test_mode. They stay on core_clk with their own
+  // enables, so that wreq_data and mv_data hold through a reset in that mode.
   always_ff @(posedge core_clk) begin
     if (state == WINDOW) begin
       next_request <= {next_level, origin_y[11:0], origin_x[13], origin_x[13:3]};
-      next_window_x <= origin_x[5:3];
-      next_window_y <= origin_y[5:0];
-      next_offset <= origin_x[2:0];
-      next_x_range <= offset_range(origin_x, limit_x);
-      next_y_range <= offset_range(origin_y, limit_y);
     end
+  end
+
+  always_ff @(posedge window_clk) begin
+    next_window_x <= origin_x[5:3];
+    next_window_y <= origin_y[5:0];
+    next_offset <= origin_x[2:0];
+    next_x_range <= offset_range(origin_x, limit_x);
+    next_y_range <= offset_range(origin_y, limit_y);
   end
 
   assign request = next_request;
@@ -198,15 +232,22 @@ module psw_refine_ctrl (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (launch) begin
-      window_x <= next_window_x;
-      window_y <= next_window_y;
-      offset <= next_offset;
-      {x_low, x_high} <= next_x_range;
-      {y_low, y_high} <= next_y_range;
-      best_tag_in <= on_b;
-    end
+  logic launch_clk;
+
+  psw_clock_gate u_launch_gate (
+    .clk     (core_clk),
+    .en      (launch),
+    .test_en (test_mode),
+    .gclk    (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk) begin
+    window_x <= next_window_x;
+    window_y <= next_window_y;
+    offset <= next_offset;
+    {x_low, x_high} <= next_x_range;
+    {y_low, y_high} <= next_y_range;
+    best_tag_in <= on_b;
   end
 
   // Block sequence
@@ -270,13 +311,19 @@ module psw_refine_ctrl (
   logic [7:0]         result_y;
   logic [9:0]         vector_x;
   logic [7:0]         vector_y;
+  logic               full_launch_clk;
 
-  always_ff @(posedge core_clk) begin
-    if (launch && next_level) begin
-      result_index <= index;
-      result_x <= centre_x[9:0] - 10'd4;
-      result_y <= centre_y[7:0] - 8'd4;
-    end
+  psw_clock_gate u_full_launch_gate (
+    .clk     (core_clk),
+    .en      (launch && next_level),
+    .test_en (test_mode),
+    .gclk    (full_launch_clk)
+  );
+
+  always_ff @(posedge full_launch_clk) begin
+    result_index <= index;
+    result_x <= centre_x[9:0] - 10'd4;
+    result_y <= centre_y[7:0] - 8'd4;
   end
 
   assign vector_x = result_x + {6'b0, best_ix};

@@ -11,6 +11,7 @@ module psw_search_seq #(
 ) (
   input  logic                  core_clk,
   input  logic                  core_rst_n,
+  input  logic                  test_mode,
 
   input  logic                  start,
   input  logic                  level,
@@ -222,17 +223,44 @@ module psw_search_seq #(
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  logic held_clk;
+  logic pipe_enable;
+  logic pipe_clk;
+
+  psw_clock_gate u_held_gate (
+    .clk     (core_clk),
+    .en      (shift_stage.valid),
+    .test_en (test_mode),
+    .gclk    (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       held <= '0;
-    end else if (shift_stage.valid) begin
+    end else begin
       held <= shift_stage;
       held.valid <= (shift_stage.phase != 2'd2);
       held.phase <= shift_stage.phase + 2'd1;
     end
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  // The pipeline stops once no stage is valid. By then every stage holds
+  // held's value, so a shift would change nothing.
+  always_comb begin
+    pipe_enable = shift_stage.valid;
+    for (int i = 1; i <= STAGES; i++) begin
+      pipe_enable = pipe_enable || pipe[i].valid;
+    end
+  end
+
+  psw_clock_gate u_pipe_gate (
+    .clk     (core_clk),
+    .en      (pipe_enable),
+    .test_en (test_mode),
+    .gclk    (pipe_clk)
+  );
+
+  always_ff @(posedge pipe_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       for (int i = 1; i <= STAGES; i++) begin
         pipe[i] <= '0;
@@ -261,13 +289,32 @@ module psw_search_seq #(
 
   // The lane that took its last row in the stage before
   logic [4:0] finish_index;
+  logic [4:0] half_index;
+  logic [4:0] full_index;
+  logic       finish_half;
+  logic       finish_full;
 
   assign finish_index = pipe[4].step - (rows - 5'd1);
-  assign finish_valid = pipe[4].valid && (pipe[4].step >= rows - 5'd1)
-                        && (finish_index < 5'(pipe[4].width));
   assign finish_phase = pipe[4].phase;
   assign finish_lane = finish_index[3:0];
   assign finish_iy = pipe[4].band_iy + finish_index[3:0];
+
+  // The finish test is made on stage 3 for both levels and registered, so
+  // that finish_valid comes from flops and can enable the best select's gate.
+  assign half_index = pipe[3].step - 5'd7;
+  assign full_index = pipe[3].step - 5'd15;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      finish_half <= 1'b0;
+      finish_full <= 1'b0;
+    end else begin
+      finish_half <= pipe[3].valid && (pipe[3].step >= 5'd7) && (half_index < 5'(pipe[3].width));
+      finish_full <= pipe[3].valid && (pipe[3].step >= 5'd15) && (full_index < 5'(pipe[3].width));
+    end
+  end
+
+  assign finish_valid = level ? finish_full : finish_half;
 
   assign search_done = pipe[7].valid && pipe[7].final_step && (pipe[7].phase == 2'd2);
 

@@ -75,6 +75,7 @@ module psw_slice #(
   psw_slice_ports u_ports (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
+    .test_mode       (test_mode),
     .blk_valid       (blk_valid),
     .blk_last        (blk_last),
     .blk_ready       (blk_ready),
@@ -125,6 +126,7 @@ module psw_slice #(
   psw_slice_bist u_bist (
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
+    .test_mode   (test_mode),
     .bist_go     (bist_go),
     .collar_fail (collar_fail),
     .bist_cmd    (bist_cmd),
@@ -178,6 +180,7 @@ module psw_slice #(
   psw_win_banks u_banks (
     .core_clk   (core_clk),
     .core_rst_n (core_rst_n),
+    .test_mode  (test_mode),
     .fill_valid (fill_valid),
     .fill_sel   (fill_sel),
     .fill_addr  (fill_addr),
@@ -217,6 +220,7 @@ module psw_slice #(
   psw_refine_ctrl u_ctrl (
     .core_clk        (core_clk),
     .core_rst_n      (core_rst_n),
+    .test_mode       (test_mode),
     .next_cand_valid (next_cand_valid),
     .next_cand_take  (next_cand_take),
     .next_cand       (next_cand),
@@ -271,6 +275,7 @@ module psw_slice #(
   ) u_seq (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
+    .test_mode     (test_mode),
     .start         (search_start),
     .level         (level),
     .window_x      (window_x),
@@ -336,6 +341,7 @@ module psw_slice #(
   psw_best_select u_best (
     .core_clk     (core_clk),
     .core_rst_n   (core_rst_n),
+    .test_mode    (test_mode),
     .clear        (best_clear),
     .tag          (best_tag_in),
     .x_low        (x_low),

@@ -3,6 +3,7 @@
 module psw_slice_bist (
   input  logic               core_clk,
   input  logic               core_rst_n,
+  input  logic               test_mode,
   input  logic               bist_go,
   input  logic [3:0]         collar_fail,
   output psw_pkg::bist_cmd_t bist_cmd,
@@ -13,14 +14,15 @@ module psw_slice_bist (
   logic done;
 
   psw_bist_seq #(.ADDR_W(8)) u_seq (
-    .clk    (core_clk),
-    .rst_n  (core_rst_n),
-    .start  (bist_go),
-    .cmd    (bist_cmd),
+    .clk     (core_clk),
+    .rst_n   (core_rst_n),
+    .test_en (test_mode),
+    .start   (bist_go),
+    .cmd     (bist_cmd),
     /* verilator lint_off PINCONNECTEMPTY */
-    .busy   (),
-    .done   (done),
-    .cycles ()
+    .busy    (),
+    .done    (done),
+    .cycles  ()
     /* verilator lint_on PINCONNECTEMPTY */
   );
 

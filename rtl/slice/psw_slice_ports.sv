@@ -3,6 +3,7 @@
 module psw_slice_ports (
   input  logic        core_clk,
   input  logic        core_rst_n,
+  input  logic        test_mode,
 
   input  logic        blk_valid,
   input  logic        blk_last,
@@ -56,6 +57,7 @@ module psw_slice_ports (
   psw_pipe_reg #(.WIDTH(65)) u_blk (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .test_en   (test_mode),
     .in_valid  (blk_valid),
     .in_ready  (blk_ready),
     .in_data   ({blk_last, blk_data}),
@@ -68,6 +70,7 @@ module psw_slice_ports (
   psw_pipe_reg #(.WIDTH(62)) u_cand (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .test_en   (test_mode),
     .in_valid  (cand_valid),
     .in_ready  (cand_ready),
     .in_data   (cand_data[61:0]),
@@ -79,6 +82,7 @@ module psw_slice_ports (
   psw_pipe_reg #(.WIDTH(25)) u_wreq (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .test_en   (test_mode),
     .in_valid  (request_valid),
     .in_ready  (request_ready),
     .in_data   (request),
@@ -90,6 +94,7 @@ module psw_slice_ports (
   psw_pipe_reg #(.WIDTH(48)) u_mv (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .test_en   (test_mode),
     .in_valid  (result_valid),
     .in_ready  (result_ready),
     .in_data   (result),
@@ -115,7 +120,18 @@ module psw_slice_ports (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Fill beat. It is read only in the cycle after wfill_valid, so the beat
+  // registers load on that port alone.
+  logic fill_clk;
+
+  psw_clock_gate u_fill_gate (
+    .clk     (core_clk),
+    .en      (wfill_valid),
+    .test_en (test_mode),
+    .gclk    (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
     fill_sel <= wfill_sel;
     fill_addr <= wfill_addr;
     fill_data <= wfill_data;

@@ -103,6 +103,7 @@ module psw_src_buffer (
   psw_bist_collar #(.ADDR_W(6), .DEPTH(64)) u_collar (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
+    .test_en   (test_mode),
     .cmd       (bist_cmd),
     .rdata     (read_data),
     .bist_en   (collar_en),

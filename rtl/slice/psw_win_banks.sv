@@ -3,6 +3,7 @@
 module psw_win_banks (
   input  logic                 core_clk,
   input  logic                 core_rst_n,
+  input  logic                 test_mode,
 
   input  logic                 fill_valid,
   input  logic [1:0]           fill_sel,
@@ -93,6 +94,7 @@ module psw_win_banks (
     psw_bist_collar #(.ADDR_W(8), .DEPTH(256)) u_collar (
       .clk       (core_clk),
       .rst_n     (core_rst_n),
+      .test_en   (test_mode),
       .cmd       (bist_cmd),
       .rdata     (mem_data[b]),
       .bist_en   (collar_en),

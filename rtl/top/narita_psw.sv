@@ -122,6 +122,7 @@ module narita_psw
   psw_ring_core u_ring_core (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .test_en           (test_mode),
     .req               (ring_req),
     .shadow_cfg        (shadow_cfg),
     .shadow_bist_start (shadow_bist_start),
@@ -147,6 +148,7 @@ module narita_psw
   psw_top_bist u_bist (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
+    .test_en          (test_mode),
     .bist_request     (bist_request),
     .core_idle        (core_idle),
     .between_frames   (between_frames),
@@ -169,7 +171,10 @@ module narita_psw
   logic         intake_blk_last;
   logic         quarter_valid;
   logic         quarter_ready;
+  // Written by the intake in eight gated groups
+  /* verilator lint_off MULTIDRIVEN */
   logic [127:0] quarter_pixels;
+  /* verilator lint_on MULTIDRIVEN */
   logic [7:0]   quarter_bx;
   logic [7:0]   quarter_by;
   logic [13:0]  quarter_index;
@@ -179,6 +184,7 @@ module narita_psw
   psw_src_intake u_intake (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .test_en        (test_mode),
     .cfg_width      (cfg.width_blocks),
     .cfg_height     (cfg.height_blocks),
     .cfg_loaded     (cfg_valid),
@@ -229,6 +235,7 @@ module narita_psw
   psw_coarse_search u_search (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .test_en         (test_mode),
     .cfg_width       (cfg.width_blocks),
     .cfg_height      (cfg.height_blocks),
     .frame_start     (frame_start),
@@ -257,6 +264,7 @@ module narita_psw
   psw_band u_band (
     .clk             (core_clk),
     .rst_n           (core_reset_n),
+    .test_en         (test_mode),
     .wr_valid        (band_wr_valid),
     .wr_macro        (band_wr_macro),
     .wr_addr         (band_wr_addr),
@@ -291,6 +299,7 @@ module narita_psw
   psw_band_fill u_band_fill (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .test_en           (test_mode),
     .frame_start       (frame_start),
     .bist_run          (bist_run),
     .cfg_width         (cfg.width_blocks),
@@ -314,6 +323,7 @@ module narita_psw
   psw_axi_rd u_axi (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .test_en           (test_mode),
     .bist_run          (bist_run),
     .axi_idle          (axi_idle),
     .band_req_valid    (band_req_valid),
@@ -368,6 +378,7 @@ module narita_psw
   psw_win_alloc u_alloc (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .test_en           (test_mode),
     .cfg_width         (cfg.width_blocks),
     .cfg_height        (cfg.height_blocks),
     .cfg_full_base     (cfg.ref_full_base),
@@ -400,6 +411,7 @@ module narita_psw
   psw_result_merge u_merge (
     .clk            (core_clk),
     .rst_n          (core_reset_n),
+    .test_en        (test_mode),
     .frame_start    (frame_start),
     .mv_valid       (merge_mv_valid),
     .mv_ready       (merge_mv_ready),
@@ -442,6 +454,7 @@ module narita_psw
   psw_slice_port u_port0 (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .test_en           (test_mode),
     .top_blk_valid     (intake_blk_valid[0]),
     .top_blk_ready     (intake_blk_ready[0]),
     .top_blk_data      (intake_blk_data),
@@ -493,6 +506,7 @@ module narita_psw
   psw_slice_port u_port1 (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .test_en           (test_mode),
     .top_blk_valid     (intake_blk_valid[1]),
     .top_blk_ready     (intake_blk_ready[1]),
     .top_blk_data      (intake_blk_data),
@@ -544,6 +558,7 @@ module narita_psw
   psw_slice_port u_port2 (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .test_en           (test_mode),
     .top_blk_valid     (intake_blk_valid[2]),
     .top_blk_ready     (intake_blk_ready[2]),
     .top_blk_data      (intake_blk_data),
@@ -595,6 +610,7 @@ module narita_psw
   psw_slice_port u_port3 (
     .clk               (core_clk),
     .rst_n             (core_reset_n),
+    .test_en           (test_mode),
     .top_blk_valid     (intake_blk_valid[3]),
     .top_blk_ready     (intake_blk_ready[3]),
     .top_blk_data      (intake_blk_data),

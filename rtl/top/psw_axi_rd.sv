@@ -8,6 +8,7 @@ module psw_axi_rd #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        bist_run,
   output logic        axi_idle,
 
@@ -104,13 +105,31 @@ module psw_axi_rd #(
   always_ff @(posedge clk) begin
     if (grant_band) begin
       pending_id <= BAND_ID;
+    end else if (grant_window) begin
+      pending_id <= {1'b0, window_req_data[36:35]};
+    end
+  end
+
+  // Address and length load on every burst, split or not. After the last
+  // burst of a request pending_valid falls, and the next grant loads them
+  // before they are read again.
+  logic pending_clk;
+
+  psw_clock_gate u_pending_gate (
+    .clk     (clk),
+    .en      (grant_band || grant_window || ar_load),
+    .test_en (test_en),
+    .gclk    (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    if (grant_band) begin
       pending_addr <= band_req_data[38:7];
       pending_words <= band_req_data[6:0];
     end else if (grant_window) begin
-      pending_id <= {1'b0, window_req_data[36:35]};
       pending_addr <= window_req_data[34:3];
       pending_words <= {4'b0000, window_req_data[2:0]};
-    end else if (ar_load && page_split) begin
+    end else begin
       pending_addr <= {pending_addr[31:12] + 20'd1, 12'h000};
       pending_words <= pending_words - burst_words;
     end
@@ -125,6 +144,7 @@ module psw_axi_rd #(
   ) u_ar (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_en   (test_en),
     .in_valid  (ar_load),
     .in_ready  (ar_ready),
     .in_data   ({pending_id, pending_addr, 1'b0, burst_words - 7'd1}),
@@ -144,7 +164,17 @@ module psw_axi_rd #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The beat registers are read only with r_valid, so they load on a beat alone
+  logic beat_clk;
+
+  psw_clock_gate u_beat_gate (
+    .clk     (clk),
+    .en      (m_axi_rvalid && m_axi_rready),
+    .test_en (test_en),
+    .gclk    (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     r_id <= m_axi_rid;
     r_data <= m_axi_rdata;
     r_last <= m_axi_rlast;

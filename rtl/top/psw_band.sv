@@ -5,6 +5,7 @@
 module psw_band (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               test_en,
 
   input  logic               wr_valid,
   input  logic [1:0]         wr_macro,
@@ -32,7 +33,9 @@ module psw_band (
 
   // Read tag, delayed to line up with the read-data registers
   logic        tag_valid [3];
+  /* verilator lint_off MULTIDRIVEN */
   logic [23:0] tag [3];
+  /* verilator lint_on MULTIDRIVEN */
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -46,13 +49,30 @@ module psw_band (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rd_valid && rd_ready)
-      tag[0] <= rd_tag;
-    if (tag_valid[0])
-      tag[1] <= tag[0];
-    if (tag_valid[1])
-      tag[2] <= tag[1];
+  // Each stage on its own gate
+  logic        tag_load [3];
+  logic [23:0] tag_next [3];
+
+  assign tag_load[0] = rd_valid && rd_ready;
+  assign tag_load[1] = tag_valid[0];
+  assign tag_load[2] = tag_valid[1];
+  assign tag_next[0] = rd_tag;
+  assign tag_next[1] = tag[0];
+  assign tag_next[2] = tag[1];
+
+  for (genvar i = 0; i < 3; i++) begin : g_tag
+    logic tag_clk;
+
+    psw_clock_gate u_tag_gate (
+      .clk     (clk),
+      .en      (tag_load[i]),
+      .test_en (test_en),
+      .gclk    (tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag[i] <= tag_next[i];
+    end
   end
 
   assign rd_return_valid = tag_valid[2];
@@ -122,6 +142,7 @@ module psw_band (
     ) u_collar (
       .clk       (clk),
       .rst_n     (rst_n),
+      .test_en   (test_en),
       .cmd       (bist_cmd),
       .rdata     (rd_data[64*m +: 64]),
       .bist_en   (bist_en),

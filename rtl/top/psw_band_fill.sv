@@ -5,6 +5,7 @@
 module psw_band_fill (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        frame_start,
   input  logic        bist_run,
 
@@ -110,12 +111,19 @@ module psw_band_fill (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_take) begin
-      wr_macro <= write_row[1:0];
-      wr_addr <= 9'(write_row[4:2]) * 9'd60 + 9'(write_word);
-      wr_data <= band_beat_data;
-    end
+  logic write_clk;
+
+  psw_clock_gate u_write_gate (
+    .clk     (clk),
+    .en      (beat_take),
+    .test_en (test_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    wr_macro <= write_row[1:0];
+    wr_addr <= 9'(write_row[4:2]) * 9'd60 + 9'(write_word);
+    wr_data <= band_beat_data;
   end
 
   // Rows 4R-12 to 4R+15 present for block row R

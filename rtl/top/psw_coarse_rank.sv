@@ -5,6 +5,7 @@
 module psw_coarse_rank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        in_valid,
   input  logic [95:0] in_sad,
   input  logic [7:0]  in_mask,
@@ -97,12 +98,19 @@ module psw_coarse_rank (
       quad_valid <= in_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      {quad_1[0], quad_2[0]} <= merge_pairs(pair_low[0], pair_high[0], pair_low[1], pair_high[1]);
-      {quad_1[1], quad_2[1]} <= merge_pairs(pair_low[2], pair_high[2], pair_low[3], pair_high[3]);
-      quad_tag <= {in_group, in_dy, in_first, in_last};
-    end
+  logic quad_clk;
+
+  psw_clock_gate u_quad_gate (
+    .clk     (clk),
+    .en      (in_valid),
+    .test_en (test_en),
+    .gclk    (quad_clk)
+  );
+
+  always_ff @(posedge quad_clk) begin
+    {quad_1[0], quad_2[0]} <= merge_pairs(pair_low[0], pair_high[0], pair_low[1], pair_high[1]);
+    {quad_1[1], quad_2[1]} <= merge_pairs(pair_low[2], pair_high[2], pair_low[3], pair_high[3]);
+    quad_tag <= {in_group, in_dy, in_first, in_last};
   end
 
   // Best two of the group
@@ -118,11 +126,18 @@ module psw_coarse_rank (
       group_valid <= quad_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (quad_valid) begin
-      {group_1, group_2} <= merge_pairs(quad_1[0], quad_2[0], quad_1[1], quad_2[1]);
-      group_tag <= quad_tag;
-    end
+  logic group_clk;
+
+  psw_clock_gate u_group_gate (
+    .clk     (clk),
+    .en      (quad_valid),
+    .test_en (test_en),
+    .gclk    (group_clk)
+  );
+
+  always_ff @(posedge group_clk) begin
+    {group_1, group_2} <= merge_pairs(quad_1[0], quad_2[0], quad_1[1], quad_2[1]);
+    group_tag <= quad_tag;
   end
 
   // Best two of the block so far
@@ -143,18 +158,34 @@ module psw_coarse_rank (
       done <= group_valid && group_tag.last;
   end
 
+  // The second best loads with every group. The best loads only when it
+  // changes, which takes a compare too late for a gate enable, so it stays on
+  // the free clock.
+  logic new_best;
+  logic second_clk;
+
+  assign new_best = group_tag.first || key_less(new_1.key, best_1.key);
+
+  psw_clock_gate u_second_gate (
+    .clk     (clk),
+    .en      (group_valid),
+    .test_en (test_en),
+    .gclk    (second_clk)
+  );
+
   always_ff @(posedge clk) begin
-    if (group_valid) begin
-      if (group_tag.first) begin
-        best_1 <= new_1;
-        best_2 <= new_2;
-      end else if (key_less(new_1.key, best_1.key)) begin
-        best_1 <= new_1;
-        best_2 <= key_less(new_2.key, best_1.key) ? new_2 : best_1;
-      end else begin
-        best_2 <= key_less(new_1.key, best_2.key) ? new_1 : best_2;
-      end
+    if (group_valid && new_best) begin
+      best_1 <= new_1;
     end
+  end
+
+  always_ff @(posedge second_clk) begin
+    if (group_tag.first)
+      best_2 <= new_2;
+    else if (new_best)
+      best_2 <= key_less(new_2.key, best_1.key) ? new_2 : best_1;
+    else
+      best_2 <= key_less(new_1.key, best_2.key) ? new_1 : best_2;
   end
 
   assign a_x = {best_1.group, best_1.offset};

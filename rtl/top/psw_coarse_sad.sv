@@ -2,6 +2,7 @@
 module psw_coarse_sad (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_en,
   input  logic         in_valid,
   input  logic [127:0] source,
   input  logic [511:0] window,
@@ -41,19 +42,26 @@ module psw_coarse_sad (
       pair_valid <= in_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      for (int k = 0; k < 8; k++) begin
-        logic [4:0] count;
-        count = '0;
-        for (int j = 0; j < 4; j++) begin
-          for (int h = 0; h < 2; h++) begin
-            pair_sum[k][2*j+h] <= 9'(magnitude[k][j][2*h]) + 9'(magnitude[k][j][2*h+1]);
-            count = count + 5'(borrow[k][j][2*h]) + 5'(borrow[k][j][2*h+1]);
-          end
+  logic pair_clk;
+
+  psw_clock_gate u_pair_gate (
+    .clk     (clk),
+    .en      (in_valid),
+    .test_en (test_en),
+    .gclk    (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    for (int k = 0; k < 8; k++) begin
+      logic [4:0] count;
+      count = '0;
+      for (int j = 0; j < 4; j++) begin
+        for (int h = 0; h < 2; h++) begin
+          pair_sum[k][2*j+h] <= 9'(magnitude[k][j][2*h]) + 9'(magnitude[k][j][2*h+1]);
+          count = count + 5'(borrow[k][j][2*h]) + 5'(borrow[k][j][2*h+1]);
         end
-        borrow_count[k] <= count;
       end
+      borrow_count[k] <= count;
     end
   end
 
@@ -65,13 +73,20 @@ module psw_coarse_sad (
       out_valid <= pair_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (pair_valid) begin
-      for (int k = 0; k < 8; k++) begin
-        sad[12*k +: 12] <= 12'(pair_sum[k][0]) + 12'(pair_sum[k][1]) + 12'(pair_sum[k][2]) + 12'(pair_sum[k][3])
-                         + 12'(pair_sum[k][4]) + 12'(pair_sum[k][5]) + 12'(pair_sum[k][6]) + 12'(pair_sum[k][7])
-                         + 12'(borrow_count[k]);
-      end
+  logic sum_clk;
+
+  psw_clock_gate u_sum_gate (
+    .clk     (clk),
+    .en      (pair_valid),
+    .test_en (test_en),
+    .gclk    (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    for (int k = 0; k < 8; k++) begin
+      sad[12*k +: 12] <= 12'(pair_sum[k][0]) + 12'(pair_sum[k][1]) + 12'(pair_sum[k][2]) + 12'(pair_sum[k][3])
+                       + 12'(pair_sum[k][4]) + 12'(pair_sum[k][5]) + 12'(pair_sum[k][6]) + 12'(pair_sum[k][7])
+                       + 12'(borrow_count[k]);
     end
   end
 

@@ -7,6 +7,7 @@
 module psw_coarse_search (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_en,
   input  logic [7:0]   cfg_width,
   input  logic [7:0]   cfg_height,
   input  logic         frame_start,
@@ -83,21 +84,39 @@ module psw_coarse_search (
 
   // The band fill prefetches from search_by, so a new frame sets it back to block row 0
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic quarter_take;
+  logic block_row_clk;
+  logic source_clk;
+
+  assign quarter_take = quarter_valid && quarter_ready;
+
+  psw_clock_gate u_block_row_gate (
+    .clk     (clk),
+    .en      (frame_start || quarter_take),
+    .test_en (test_en),
+    .gclk    (block_row_clk)
+  );
+
+  psw_clock_gate u_source_gate (
+    .clk     (clk),
+    .en      (quarter_take),
+    .test_en (test_en),
+    .gclk    (source_clk)
+  );
+
+  always_ff @(posedge block_row_clk or negedge rst_n) begin
     if (!rst_n)
       block_by <= '0;
     else if (frame_start)
       block_by <= '0;
-    else if (quarter_valid && quarter_ready)
+    else
       block_by <= quarter_by;
   end
 
-  always_ff @(posedge clk) begin
-    if (quarter_valid && quarter_ready) begin
-      source <= quarter_pixels;
-      block_bx <= quarter_bx;
-      block_index <= quarter_index;
-    end
+  always_ff @(posedge source_clk) begin
+    source <= quarter_pixels;
+    block_bx <= quarter_bx;
+    block_index <= quarter_index;
   end
 
   // Search area, clipped to the quarter plane
@@ -152,7 +171,7 @@ module psw_coarse_search (
     end else begin
       case (state)
         IDLE:
-          if (quarter_valid && quarter_ready)
+          if (quarter_take)
             state <= GEOMETRY;
         GEOMETRY:
           state <= ROW_INIT;
@@ -173,27 +192,42 @@ module psw_coarse_search (
     end
   end
 
+  // Search area, once a block
+  logic geometry_clk;
+
+  psw_clock_gate u_geometry_gate (
+    .clk     (clk),
+    .en      (state == GEOMETRY),
+    .test_en (test_en),
+    .gclk    (geometry_clk)
+  );
+
+  always_ff @(posedge geometry_clk) begin
+    word_first <= x_min[8:3];
+    word_second <= x_min[8:3] + 6'd1;
+    word_stop <= x_max[8:3] + 6'd1;
+    low_offset <= x_min[2:0];
+    high_offset <= x_max[2:0];
+    row_words <= 6'((9'(cfg_width) + 9'd1) >> 1);
+    if (block_by >= 8'd3)
+      dy_min <= -5'sd12;
+    else
+      dy_min <= -{block_by[2:0], 2'b00};
+    if (height_left >= 9'd3)
+      dy_max <= 5'd12;
+    else
+      dy_max <= {height_left[2:0], 2'b00};
+  end
+
+  // Word, row and slot counters
   always_ff @(posedge clk) begin
     case (state)
       GEOMETRY: begin
-        word_first <= x_min[8:3];
-        word_second <= x_min[8:3] + 6'd1;
-        word_stop <= x_max[8:3] + 6'd1;
-        low_offset <= x_min[2:0];
-        high_offset <= x_max[2:0];
-        row_words <= 6'((9'(cfg_width) + 9'd1) >> 1);
         word <= x_min[8:3];
-        if (block_by >= 8'd3) begin
-          dy_min <= -5'sd12;
+        if (block_by >= 8'd3)
           y_top <= {block_by[6:0], 2'b00} - 9'd12;
-        end else begin
-          dy_min <= -{block_by[2:0], 2'b00};
-          y_top <= '0;
-        end
-        if (height_left >= 9'd3)
-          dy_max <= 5'd12;
         else
-          dy_max <= {height_left[2:0], 2'b00};
+          y_top <= '0;
       end
       ROW_INIT: begin
         dy <= dy_min;
@@ -263,14 +297,21 @@ module psw_coarse_search (
       tile_valid <= rd_return_valid && return_tag.compute;
   end
 
-  always_ff @(posedge clk) begin
-    if (rd_return_valid) begin
-      for (int j = 0; j < 4; j++) begin
-        tile[64*j +: 64] <= rd_data[64*tile_macro[j] +: 64];
-      end
-      tile_previous <= tile;
-      tile_tag <= {return_tag.mask, return_tag.group, return_tag.dy, return_tag.first, return_tag.last};
+  logic tile_clk;
+
+  psw_clock_gate u_tile_gate (
+    .clk     (clk),
+    .en      (rd_return_valid),
+    .test_en (test_en),
+    .gclk    (tile_clk)
+  );
+
+  always_ff @(posedge tile_clk) begin
+    for (int j = 0; j < 4; j++) begin
+      tile[64*j +: 64] <= rd_data[64*tile_macro[j] +: 64];
     end
+    tile_previous <= tile;
+    tile_tag <= {return_tag.mask, return_tag.group, return_tag.dy, return_tag.first, return_tag.last};
   end
 
   always_comb begin
@@ -288,6 +329,7 @@ module psw_coarse_search (
   psw_coarse_sad u_sad (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_en   (test_en),
     .in_valid  (tile_valid),
     .source    (source),
     .window    (window),
@@ -303,6 +345,7 @@ module psw_coarse_search (
   psw_coarse_rank u_rank (
     .clk      (clk),
     .rst_n    (rst_n),
+    .test_en  (test_en),
     .in_valid (sad_valid),
     .in_sad   (sad),
     .in_mask  (sad_tag_2.mask),
@@ -334,21 +377,28 @@ module psw_coarse_search (
       cand_valid <= 1'b0;
   end
 
-  always_ff @(posedge clk) begin
-    if (rank_done) begin
-      cand_data[63:62] <= 2'b00;
-      cand_data[61:48] <= block_index;
-      cand_data[47:40] <= block_by;
-      cand_data[39:32] <= block_bx;
-      cand_data[15:8] <= {{3{a_dy[4]}}, a_dy};
-      cand_data[7:0] <= a_dx;
-      if (b_found) begin
-        cand_data[31:24] <= {{3{b_dy[4]}}, b_dy};
-        cand_data[23:16] <= b_dx;
-      end else begin
-        cand_data[31:24] <= {{3{a_dy[4]}}, a_dy};
-        cand_data[23:16] <= a_dx;
-      end
+  logic cand_clk;
+
+  psw_clock_gate u_cand_gate (
+    .clk     (clk),
+    .en      (rank_done),
+    .test_en (test_en),
+    .gclk    (cand_clk)
+  );
+
+  always_ff @(posedge cand_clk) begin
+    cand_data[63:62] <= 2'b00;
+    cand_data[61:48] <= block_index;
+    cand_data[47:40] <= block_by;
+    cand_data[39:32] <= block_bx;
+    cand_data[15:8] <= {{3{a_dy[4]}}, a_dy};
+    cand_data[7:0] <= a_dx;
+    if (b_found) begin
+      cand_data[31:24] <= {{3{b_dy[4]}}, b_dy};
+      cand_data[23:16] <= b_dx;
+    end else begin
+      cand_data[31:24] <= {{3{a_dy[4]}}, a_dy};
+      cand_data[23:16] <= a_dx;
     end
   end
 

@@ -2,6 +2,7 @@
 module psw_result_merge (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_en,
   input  logic         frame_start,
 
   input  logic [3:0]   mv_valid,
@@ -48,6 +49,7 @@ module psw_result_merge (
   ) u_result_pipe (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_en   (test_en),
     .in_valid  (merge_valid),
     .in_ready  (merge_ready),
     .in_data   (merge_data),

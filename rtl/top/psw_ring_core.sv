@@ -8,6 +8,7 @@ module psw_ring_core
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_en,
   input  logic req,
   input  cfg_t shadow_cfg,
   input  logic shadow_bist_start,
@@ -61,10 +62,18 @@ module psw_ring_core
 
   assign apply = captured_valid && (frame_start || !cfg_valid);
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      captured <= shadow_cfg;
-    end
+  // The gate opens on the synchronized request alone, as the crossing scheme needs
+  logic capture_clk;
+
+  psw_clock_gate u_capture_gate (
+    .clk     (clk),
+    .en      (capture),
+    .test_en (test_en),
+    .gclk    (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    captured <= shadow_cfg;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -77,15 +86,30 @@ module psw_ring_core
     end
   end
 
-  // Applied configuration
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Applied configuration. cfg_valid stays on the free clock, because with
+  // test_mode high every gate is open and the source port must still wait for
+  // a configuration after a core reset.
+  logic apply_clk;
+
+  psw_clock_gate u_apply_gate (
+    .clk     (clk),
+    .en      (apply),
+    .test_en (test_en),
+    .gclk    (apply_clk)
+  );
+
+  always_ff @(posedge apply_clk or negedge rst_n) begin
+    if (!rst_n)
       cfg <= '0;
-      cfg_valid <= 1'b0;
-    end else if (apply) begin
+    else
       cfg <= captured;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      cfg_valid <= 1'b0;
+    else if (apply)
       cfg_valid <= 1'b1;
-    end
   end
 
 endmodule

@@ -9,6 +9,7 @@ module psw_slice_port
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
 
   // Top side
   input  logic        top_blk_valid,
@@ -69,6 +70,7 @@ module psw_slice_port
   psw_pipe_reg #(.WIDTH(65)) u_blk (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_en   (test_en),
     .in_valid  (top_blk_valid),
     .in_ready  (top_blk_ready),
     .in_data   ({top_blk_last, top_blk_data}),
@@ -97,16 +99,24 @@ module psw_slice_port
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (blk_buffer_valid && blk_buffer_ready) begin
-      {slice_blk_last, slice_blk_data} <= blk_buffer_data;
-    end
+  logic blk_clk;
+
+  psw_clock_gate u_blk_gate (
+    .clk     (clk),
+    .en      (blk_buffer_valid && blk_buffer_ready),
+    .test_en (test_en),
+    .gclk    (blk_clk)
+  );
+
+  always_ff @(posedge blk_clk) begin
+    {slice_blk_last, slice_blk_data} <= blk_buffer_data;
   end
 
   // Candidates
   psw_pipe_reg #(.WIDTH(CAND_W)) u_cand (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_en   (test_en),
     .in_valid  (top_cand_valid),
     .in_ready  (top_cand_ready),
     .in_data   (top_cand_data),
@@ -119,6 +129,7 @@ module psw_slice_port
   psw_pipe_reg #(.WIDTH(WREQ_W)) u_wreq (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_en   (test_en),
     .in_valid  (slice_wreq_valid),
     .in_ready  (slice_wreq_ready),
     .in_data   (slice_wreq_data),
@@ -131,6 +142,7 @@ module psw_slice_port
   psw_pipe_reg #(.WIDTH(MV_W)) u_mv (
     .clk       (clk),
     .rst_n     (rst_n),
+    .test_en   (test_en),
     .in_valid  (slice_mv_valid),
     .in_ready  (slice_mv_ready),
     .in_data   (slice_mv_data),
@@ -160,7 +172,18 @@ module psw_slice_port
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The slice reads the fill beat only in the cycle after slice_wfill_valid,
+  // so the beat registers load on top_wfill_valid alone.
+  logic fill_clk;
+
+  psw_clock_gate u_fill_gate (
+    .clk     (clk),
+    .en      (top_wfill_valid),
+    .test_en (test_en),
+    .gclk    (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
     slice_wfill_sel <= top_wfill_sel;
     slice_wfill_addr <= top_wfill_addr;
     slice_wfill_data <= top_wfill_data;

@@ -7,6 +7,7 @@
 module psw_src_intake (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_en,
   input  logic [7:0]   cfg_width,
   input  logic [7:0]   cfg_height,
   input  logic         cfg_loaded,
@@ -26,7 +27,9 @@ module psw_src_intake (
 
   output logic         quarter_valid,
   input  logic         quarter_ready,
+  /* verilator lint_off MULTIDRIVEN */
   output logic [127:0] quarter_pixels,
+  /* verilator lint_on MULTIDRIVEN */
   output logic [7:0]   quarter_bx,
   output logic [7:0]   quarter_by,
   output logic [13:0]  quarter_index,
@@ -178,7 +181,9 @@ module psw_src_intake (
   logic        part_valid;
   logic [4:0]  part_number;
   logic [9:0]  part_sum [2];
+  /* verilator lint_off MULTIDRIVEN */
   logic [11:0] column_sum [4];
+  /* verilator lint_on MULTIDRIVEN */
   logic [11:0] column_total [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -188,13 +193,20 @@ module psw_src_intake (
       part_valid <= beat_new;
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_new) begin
-      part_number <= beat_number;
-      for (int h = 0; h < 2; h++) begin
-        part_sum[h] <= 10'(blk_data[32*h +: 8]) + 10'(blk_data[32*h+8 +: 8])
-                     + 10'(blk_data[32*h+16 +: 8]) + 10'(blk_data[32*h+24 +: 8]);
-      end
+  logic part_clk;
+
+  psw_clock_gate u_part_gate (
+    .clk     (clk),
+    .en      (beat_new),
+    .test_en (test_en),
+    .gclk    (part_clk)
+  );
+
+  always_ff @(posedge part_clk) begin
+    part_number <= beat_number;
+    for (int h = 0; h < 2; h++) begin
+      part_sum[h] <= 10'(blk_data[32*h +: 8]) + 10'(blk_data[32*h+8 +: 8])
+                   + 10'(blk_data[32*h+16 +: 8]) + 10'(blk_data[32*h+24 +: 8]);
     end
   end
 
@@ -204,24 +216,42 @@ module psw_src_intake (
     end
   end
 
-  // Column sums start at 8, so the final shift rounds to nearest
-  always_ff @(posedge clk) begin
-    if (part_valid) begin
+  // Column sums start at 8, so the final shift rounds to nearest.
+  // Each column pair is on its own gate.
+  for (genvar c = 0; c < 2; c++) begin : g_column
+    logic column_clk;
+
+    psw_clock_gate u_column_gate (
+      .clk     (clk),
+      .en      (part_valid && part_number[0] == 1'(c)),
+      .test_en (test_en),
+      .gclk    (column_clk)
+    );
+
+    always_ff @(posedge column_clk) begin
       for (int h = 0; h < 2; h++) begin
         if (part_number[2:1] == 2'd0)
-          column_sum[2*part_number[0]+h] <= 12'd8 + 12'(part_sum[h]);
+          column_sum[2*c+h] <= 12'd8 + 12'(part_sum[h]);
         else
-          column_sum[2*part_number[0]+h] <= column_total[h];
+          column_sum[2*c+h] <= column_total[h];
       end
     end
   end
 
-  // Quarter pixels, written through constant selects: pixel p is row p[3:2], column pair p[1], half p[0]
-  always_ff @(posedge clk) begin
-    if (part_valid && part_number[2:1] == 2'd3) begin
-      for (int p = 0; p < 16; p++) begin
-        if (p[3:2] == part_number[4:3] && p[1] == part_number[0])
-          quarter_pixels[8*p +: 8] <= column_total[p[0]][11:4];
+  // Quarter pixels, two to a gate: pixel p is row p[3:2], column pair p[1], half p[0]
+  for (genvar r = 0; r < 4; r++) begin : g_pixel_row
+    for (genvar c = 0; c < 2; c++) begin : g_pixel_pair
+      logic pixel_clk;
+
+      psw_clock_gate u_pixel_gate (
+        .clk     (clk),
+        .en      (part_valid && part_number[2:1] == 2'd3 && part_number[4:3] == 2'(r) && part_number[0] == 1'(c)),
+        .test_en (test_en),
+        .gclk    (pixel_clk)
+      );
+
+      always_ff @(posedge pixel_clk) begin
+        quarter_pixels[8*(4*r+2*c) +: 16] <= {column_total[1][11:4], column_total[0][11:4]};
       end
     end
   end

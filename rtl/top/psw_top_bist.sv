@@ -9,6 +9,7 @@ module psw_top_bist
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     test_en,
   input  logic                     bist_request,
   input  logic                     core_idle,
   input  logic                     between_frames,
@@ -48,13 +49,14 @@ module psw_top_bist
   // includes the slices.
   /* verilator lint_off PINCONNECTEMPTY */
   psw_bist_seq #(.ADDR_W(9)) u_seq (
-    .clk    (clk),
-    .rst_n  (rst_n),
-    .start  (seq_start),
-    .cmd    (bist_cmd),
-    .busy   (seq_busy),
-    .done   (seq_done),
-    .cycles ()
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .test_en (test_en),
+    .start   (seq_start),
+    .cmd     (bist_cmd),
+    .busy    (seq_busy),
+    .done    (seq_done),
+    .cycles  ()
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -71,10 +73,7 @@ module psw_top_bist
       seq_start <= 1'b0;
       slice_bist_start <= '0;
       restarted <= '0;
-      run_cycles <= '0;
       bist_done <= 1'b0;
-      bist_fail <= '0;
-      bist_cycles <= '0;
     end else begin
       seq_start <= 1'b0;
       slice_bist_start <= '0;
@@ -103,26 +102,61 @@ module psw_top_bist
             seq_start <= 1'b1;
             slice_bist_start <= '1;
             restarted <= '0;
-            run_cycles <= '0;
           end else begin
             quiet_count <= quiet_count + 4'd1;
           end
         end
 
         default: begin
-          if (run_cycles != '1) begin
-            run_cycles <= run_cycles + 1'b1;
-          end
           restarted <= restarted | {seq_busy, ~slice_bist_done};
           if (all_done) begin
             state <= IDLE;
             bist_run <= 1'b0;
             bist_done <= 1'b1;
-            bist_fail <= {slice_bist_fail, band_fail};
-            bist_cycles <= run_cycles;
           end
         end
       endcase
+    end
+  end
+
+  // Run length, saturating. It counts from the quiet phase on and is cleared
+  // in every quiet cycle rather than only in the last, since it is read only
+  // in the run.
+  logic count_clk;
+
+  psw_clock_gate u_count_gate (
+    .clk     (clk),
+    .en      (state != IDLE),
+    .test_en (test_en),
+    .gclk    (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n)
+      run_cycles <= '0;
+    else if (state == QUIET)
+      run_cycles <= '0;
+    else
+      run_cycles <= run_cycles + BIST_CYCLES_W'(run_cycles != '1);
+  end
+
+  // Results, held for the ring until the next run ends
+  logic result_clk;
+
+  psw_clock_gate u_result_gate (
+    .clk     (clk),
+    .en      (state[1] && all_done),
+    .test_en (test_en),
+    .gclk    (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_fail <= '0;
+      bist_cycles <= '0;
+    end else begin
+      bist_fail <= {slice_bist_fail, band_fail};
+      bist_cycles <= run_cycles;
     end
   end
 

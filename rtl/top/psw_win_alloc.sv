@@ -8,6 +8,7 @@ module psw_win_alloc #(
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              test_en,
   input  logic [7:0]                        cfg_width,
   input  logic [7:0]                        cfg_height,
   input  logic [31:0]                       cfg_full_base,
@@ -71,7 +72,10 @@ module psw_win_alloc #(
   logic        killed;
 
   logic        held_valid [SLICES][2];
+  // Held rectangles and queue entries are written on a gate each
+  /* verilator lint_off MULTIDRIVEN */
   rect_t       held [SLICES][2];
+  /* verilator lint_on MULTIDRIVEN */
   logic        old_valid;
   rect_t       old;
   logic [8:0]  clip_x0;
@@ -93,7 +97,9 @@ module psw_win_alloc #(
   logic [2:0]  covered_words;
 
   logic [SLICES-1:0] issued;
+  /* verilator lint_off MULTIDRIVEN */
   segment_t          fifo_mem [SLICES][FIFO_DEPTH];
+  /* verilator lint_on MULTIDRIVEN */
   logic [PTR_W-1:0]  fifo_rd [SLICES];
   logic [PTR_W-1:0]  fifo_wr [SLICES];
   logic [PTR_W:0]    fifo_count [SLICES];
@@ -237,35 +243,72 @@ module psw_win_alloc #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      req_slice <= grant;
-      req_level <= wreq_data[grant][24];
-      req_wy <= wreq_data[grant][23:12];
-      req_wx <= wreq_data[grant][11:0];
-    end
+  // Request, clip and multiply registers, a gate for each load condition
+  logic request_clk;
+  logic clip_clk;
+  logic multiply_clk;
+  logic request_data_clk;
 
-    // clip and load the multiply
+  psw_clock_gate u_request_gate (
+    .clk     (clk),
+    .en      (take),
+    .test_en (test_en),
+    .gclk    (request_clk)
+  );
+
+  psw_clock_gate u_clip_gate (
+    .clk     (clk),
+    .en      (state == ST_CLIP),
+    .test_en (test_en),
+    .gclk    (clip_clk)
+  );
+
+  psw_clock_gate u_multiply_gate (
+    .clk     (clk),
+    .en      (state == ST_CLIP || state == ST_MUL),
+    .test_en (test_en),
+    .gclk    (multiply_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    req_slice <= grant;
+    req_level <= wreq_data[grant][24];
+    req_wy <= wreq_data[grant][23:12];
+    req_wx <= wreq_data[grant][11:0];
+  end
+
+  always_ff @(posedge clip_clk) begin
+    clip_x0 <= new_x0[8:0];
+    clip_x1 <= new_x1[8:0];
+    clip_y0 <= new_y0[11:0];
+    clip_y1 <= new_y1[11:0];
+    clip_empty <= $signed(new_x0) > $signed(new_x1) || $signed(new_y0) > $signed(new_y1);
+    old_valid <= held_valid[req_slice][req_level];
+    old <= held[req_slice][req_level];
+  end
+
+  // row start address = base + y0 * pitch
+  always_ff @(posedge multiply_clk) begin
     if (state == ST_CLIP) begin
-      clip_x0 <= new_x0[8:0];
-      clip_x1 <= new_x1[8:0];
-      clip_y0 <= new_y0[11:0];
-      clip_y1 <= new_y1[11:0];
-      clip_empty <= $signed(new_x0) > $signed(new_x1) || $signed(new_y0) > $signed(new_y1);
-      old_valid <= held_valid[req_slice][req_level];
-      old <= held[req_slice][req_level];
-      row_addr <= plane_base;
       mul_addend <= {16'h0000, plane_pitch};
       mul_count <= new_y0[11:0];
+    end else begin
+      mul_addend <= {mul_addend[30:0], 1'b0};
+      mul_count <= {1'b0, mul_count[11:1]};
+    end
+  end
+
+  // The row registers step on the held-rectangle compare, which is too late
+  // for a gate enable, so they stay on the free clock.
+  always_ff @(posedge clk) begin
+    if (state == ST_CLIP) begin
+      row_addr <= plane_base;
     end
 
-    // row start address = base + y0 * pitch
     if (state == ST_MUL) begin
       if (mul_count[0]) begin
         row_addr <= row_addr + mul_addend;
       end
-      mul_addend <= {mul_addend[30:0], 1'b0};
-      mul_count <= {1'b0, mul_count[11:1]};
       row_y <= clip_y0;
     end
 
@@ -273,10 +316,21 @@ module psw_win_alloc #(
       row_y <= row_y + 12'd1;
       row_addr <= row_addr + {16'h0000, plane_pitch};
     end
+  end
 
-    if (row_issue) begin
-      window_req_data <= {req_slice, row_addr + {20'h00000, segment_start, 3'b000}, segment_words};
-    end
+  // The request word loads in every row cycle in which the request register
+  // is free or being taken. When no row is issued there, window_req_valid is
+  // low in the next cycle, so the word is not read before the next issue
+  // loads it again.
+  psw_clock_gate u_request_data_gate (
+    .clk     (clk),
+    .en      (state == ST_ROWS && (!window_req_valid || window_req_ready)),
+    .test_en (test_en),
+    .gclk    (request_data_clk)
+  );
+
+  always_ff @(posedge request_data_clk) begin
+    window_req_data <= {req_slice, row_addr + {20'h00000, segment_start, 3'b000}, segment_words};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -306,9 +360,24 @@ module psw_win_alloc #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (finish) begin
-      held[req_slice][req_level] <= '{x0: clip_x0, x1: clip_x1, y0: clip_y0, y1: clip_y1};
+  // A held rectangle is written in every multiply and row cycle of a request
+  // for its slice and level, not only at the finish. The clip registers stay
+  // still from ST_CLIP to the finish, so the last write is the finish's, and
+  // the rectangle is read only in ST_CLIP.
+  for (genvar s = 0; s < SLICES; s++) begin : g_held
+    for (genvar l = 0; l < 2; l++) begin : g_level
+      logic held_clk;
+
+      psw_clock_gate u_held_gate (
+        .clk     (clk),
+        .en      (state[1] && req_slice == 2'(s) && req_level == 1'(l)),
+        .test_en (test_en),
+        .gclk    (held_clk)
+      );
+
+      always_ff @(posedge held_clk) begin
+        held[s][l] <= '{x0: clip_x0, x1: clip_x1, y0: clip_y0, y1: clip_y1};
+      end
     end
   end
 
@@ -334,9 +403,32 @@ module psw_win_alloc #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_issue) begin
-      fifo_mem[req_slice][fifo_wr[req_slice]] <= {req_level, row_y[5:0], segment_start[2:0], 2'(segment_words - 3'd1)};
+  // The entry at the write pointer is written in every row cycle of its
+  // slice while the queue has room, and the push moves the pointer past it.
+  // Below a full queue that entry is never a queued one, and the beats read
+  // only queued entries.
+  segment_t segment;
+
+  assign segment = {req_level, row_y[5:0], segment_start[2:0], 2'(segment_words - 3'd1)};
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_fifo
+    logic slice_rows;
+
+    assign slice_rows = state == ST_ROWS && req_slice == 2'(s) && !fifo_count[s][PTR_W];
+
+    for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
+      logic entry_clk;
+
+      psw_clock_gate u_entry_gate (
+        .clk     (clk),
+        .en      (slice_rows && fifo_wr[s] == PTR_W'(i)),
+        .test_en (test_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        fifo_mem[s][i] <= segment;
+      end
     end
   end
 
@@ -387,7 +479,17 @@ module psw_win_alloc #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The fill beat is read only with wfill_valid, so it loads on a window beat alone
+  logic fill_clk;
+
+  psw_clock_gate u_fill_gate (
+    .clk     (clk),
+    .en      (window_beat_valid),
+    .test_en (test_en),
+    .gclk    (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
     if (head.level) begin
       wfill_sel <= {1'b0, beat_x[0]};
       wfill_addr <= {head.y, beat_x[2:1]};

@@ -33,8 +33,9 @@ module psw_band (
 
   // Read tag, delayed to line up with the read-data registers
   logic        tag_valid [3];
+  // The tags are packed, because an array written on three clocks would read as a memory
   /* verilator lint_off MULTIDRIVEN */
-  logic [23:0] tag [3];
+  logic [2:0][23:0] tag;
   /* verilator lint_on MULTIDRIVEN */
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -182,7 +182,7 @@ module psw_src_intake (
   logic [4:0]  part_number;
   logic [9:0]  part_sum [2];
   /* verilator lint_off MULTIDRIVEN */
-  logic [11:0] column_sum [4];
+  logic [3:0][11:0] column_sum;
   /* verilator lint_on MULTIDRIVEN */
   logic [11:0] column_total [2];
 

@@ -72,10 +72,7 @@ module psw_win_alloc #(
   logic        killed;
 
   logic        held_valid [SLICES][2];
-  // Held rectangles and queue entries are written on a gate each
-  /* verilator lint_off MULTIDRIVEN */
   rect_t       held [SLICES][2];
-  /* verilator lint_on MULTIDRIVEN */
   logic        old_valid;
   rect_t       old;
   logic [8:0]  clip_x0;
@@ -97,9 +94,7 @@ module psw_win_alloc #(
   logic [2:0]  covered_words;
 
   logic [SLICES-1:0] issued;
-  /* verilator lint_off MULTIDRIVEN */
   segment_t          fifo_mem [SLICES][FIFO_DEPTH];
-  /* verilator lint_on MULTIDRIVEN */
   logic [PTR_W-1:0]  fifo_rd [SLICES];
   logic [PTR_W-1:0]  fifo_wr [SLICES];
   logic [PTR_W:0]    fifo_count [SLICES];
@@ -247,7 +242,6 @@ module psw_win_alloc #(
   logic request_clk;
   logic clip_clk;
   logic multiply_clk;
-  logic request_data_clk;
 
   psw_clock_gate u_request_gate (
     .clk     (clk),
@@ -318,19 +312,10 @@ module psw_win_alloc #(
     end
   end
 
-  // The request word loads in every row cycle in which the request register
-  // is free or being taken. When no row is issued there, window_req_valid is
-  // low in the next cycle, so the word is not read before the next issue
-  // loads it again.
-  psw_clock_gate u_request_data_gate (
-    .clk     (clk),
-    .en      (state == ST_ROWS && (!window_req_valid || window_req_ready)),
-    .test_en (test_en),
-    .gclk    (request_data_clk)
-  );
-
-  always_ff @(posedge request_data_clk) begin
-    window_req_data <= {req_slice, row_addr + {20'h00000, segment_start, 3'b000}, segment_words};
+  always_ff @(posedge clk) begin
+    if (row_issue) begin
+      window_req_data <= {req_slice, row_addr + {20'h00000, segment_start, 3'b000}, segment_words};
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -360,24 +345,9 @@ module psw_win_alloc #(
     end
   end
 
-  // A held rectangle is written in every multiply and row cycle of a request
-  // for its slice and level, not only at the finish. The clip registers stay
-  // still from ST_CLIP to the finish, so the last write is the finish's, and
-  // the rectangle is read only in ST_CLIP.
-  for (genvar s = 0; s < SLICES; s++) begin : g_held
-    for (genvar l = 0; l < 2; l++) begin : g_level
-      logic held_clk;
-
-      psw_clock_gate u_held_gate (
-        .clk     (clk),
-        .en      (state[1] && req_slice == 2'(s) && req_level == 1'(l)),
-        .test_en (test_en),
-        .gclk    (held_clk)
-      );
-
-      always_ff @(posedge held_clk) begin
-        held[s][l] <= '{x0: clip_x0, x1: clip_x1, y0: clip_y0, y1: clip_y1};
-      end
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      held[req_slice][req_level] <= '{x0: clip_x0, x1: clip_x1, y0: clip_y0, y1: clip_y1};
     end
   end
 
@@ -403,32 +373,12 @@ module psw_win_alloc #(
     end
   end
 
-  // The entry at the write pointer is written in every row cycle of its
-  // slice while the queue has room, and the push moves the pointer past it.
-  // Below a full queue that entry is never a queued one, and the beats read
-  // only queued entries.
-  segment_t segment;
-
-  assign segment = {req_level, row_y[5:0], segment_start[2:0], 2'(segment_words - 3'd1)};
-
-  for (genvar s = 0; s < SLICES; s++) begin : g_fifo
-    logic slice_rows;
-
-    assign slice_rows = state == ST_ROWS && req_slice == 2'(s) && !fifo_count[s][PTR_W];
-
-    for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_entry
-      logic entry_clk;
-
-      psw_clock_gate u_entry_gate (
-        .clk     (clk),
-        .en      (slice_rows && fifo_wr[s] == PTR_W'(i)),
-        .test_en (test_en),
-        .gclk    (entry_clk)
-      );
-
-      always_ff @(posedge entry_clk) begin
-        fifo_mem[s][i] <= segment;
-      end
+  // The queue and the held rectangles stay on the free clock with release
+  // 1.1's loads, because their exact load conditions pass the row compares,
+  // too late for a gate enable.
+  always_ff @(posedge clk) begin
+    if (row_issue) begin
+      fifo_mem[req_slice][fifo_wr[req_slice]] <= {req_level, row_y[5:0], segment_start[2:0], 2'(segment_words - 3'd1)};
     end
   end
 

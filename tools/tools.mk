@@ -15,6 +15,9 @@ LAYOUT     = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit
 # equivalence of a placed netlist with the RTL
 EQUIVALENT_RTL = tools/equivalence.sh
 
+# sequential equivalence of one clock-gated unit with its release 1.1 RTL
+PROVE_GATED_UNIT = tools/gating_equiv.sh
+
 # every testbench run of a design description in the four-state simulator
 SIMULATE_BENCH = tools/simulate_bench.sh
 

@@ -243,9 +243,10 @@ include checks/flat_timing/rules.mk
 include checks/targets/rules.mk
 include checks/extra_drc/rules.mk
 include checks/mutant_lockstep/rules.mk
+include checks/gating_equiv/rules.mk
 
-OWN_CHECKS := scan-shift four-state flat-timing targets mutant-lockstep
-OWN_CHECK_FAULTS := scan-shift-faults four-state-faults flat-timing-bad targets-fault chain-listing-fault pin-map-fault windowed-extra-fault slice-harness-fault monitor-faults mutant-lockstep-fault
+OWN_CHECKS := scan-shift four-state flat-timing targets mutant-lockstep gating-equiv
+OWN_CHECK_FAULTS := scan-shift-faults four-state-faults flat-timing-bad targets-fault chain-listing-fault pin-map-fault windowed-extra-fault slice-harness-fault monitor-faults mutant-lockstep-fault gating-equiv-fault
 
 # Each check runs even when one before it fails, and the target fails if any did.
 .PHONY: checks check-faults

@@ -107,7 +107,7 @@ module psw_bist_collar
 
   psw_clock_gate u_compare_gate (
     .clk     (clk),
-    .en      (rdata_read || compare_valid),
+    .en      (rdata_read || compare_valid || !rst_n),
     .test_en (test_en),
     .gclk    (compare_clk)
   );

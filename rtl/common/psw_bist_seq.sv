@@ -72,12 +72,15 @@ module psw_bist_seq
   assign run_end = element_end && element == LAST_ELEMENT && background == 2'd3;
 
   // The sequencer's registers hold from the end of a run to the next start,
-  // which covers the whole of normal operation.
+  // which covers the whole of normal operation. Like every gate on registers
+  // with an asynchronous reset, this one also opens in reset, so that a
+  // simulation that starts with the reset already low still resets them at
+  // the first clock edge.
   logic run_clk;
 
   psw_clock_gate u_run_gate (
     .clk     (clk),
-    .en      (phase != IDLE || start),
+    .en      (phase != IDLE || start || !rst_n),
     .test_en (test_en),
     .gclk    (run_clk)
   );

@@ -1,6 +1,7 @@
 // Two-entry skid buffer for a valid/ready channel
 module psw_pipe_reg #(
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter bit GATE_DATA = 1'b1
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -46,35 +47,50 @@ module psw_pipe_reg #(
     end
   end
 
-  // Data, each register on a gate of its own
+  // Data
   logic out_load;
   logic skid_load;
-  logic out_clk;
-  logic skid_clk;
 
   assign out_load = out_free && (skid_valid || in_fire);
   assign skid_load = !out_free && in_fire;
 
-  psw_clock_gate u_out_gate (
-    .clk     (clk),
-    .en      (out_load),
-    .test_en (test_en),
-    .gclk    (out_clk)
-  );
+  if (GATE_DATA) begin : g_gated
+    // Each register on a gate of its own
+    logic out_clk;
+    logic skid_clk;
 
-  psw_clock_gate u_skid_gate (
-    .clk     (clk),
-    .en      (skid_load),
-    .test_en (test_en),
-    .gclk    (skid_clk)
-  );
+    psw_clock_gate u_out_gate (
+      .clk     (clk),
+      .en      (out_load),
+      .test_en (test_en),
+      .gclk    (out_clk)
+    );
 
-  always_ff @(posedge out_clk) begin
-    out_data <= skid_valid ? skid_data : in_data;
-  end
+    psw_clock_gate u_skid_gate (
+      .clk     (clk),
+      .en      (skid_load),
+      .test_en (test_en),
+      .gclk    (skid_clk)
+    );
 
-  always_ff @(posedge skid_clk) begin
-    skid_data <= in_data;
+    always_ff @(posedge out_clk) begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
+
+    always_ff @(posedge skid_clk) begin
+      skid_data <= in_data;
+    end
+  end else begin : g_free
+    // A port register that must hold its value through a core reset in test
+    // mode, where every gate is open, keeps its load enables on the free clock.
+    always_ff @(posedge clk) begin
+      if (out_load) begin
+        out_data <= skid_valid ? skid_data : in_data;
+      end
+      if (skid_load) begin
+        skid_data <= in_data;
+      end
+    end
   end
 
 endmodule

@@ -229,7 +229,7 @@ module psw_search_seq #(
 
   psw_clock_gate u_held_gate (
     .clk     (core_clk),
-    .en      (shift_stage.valid),
+    .en      (shift_stage.valid || !core_rst_n),
     .test_en (test_mode),
     .gclk    (held_clk)
   );
@@ -255,7 +255,7 @@ module psw_search_seq #(
 
   psw_clock_gate u_pipe_gate (
     .clk     (core_clk),
-    .en      (pipe_enable),
+    .en      (pipe_enable || !core_rst_n),
     .test_en (test_mode),
     .gclk    (pipe_clk)
   );

@@ -79,7 +79,7 @@ module psw_slice_ports (
     .out_data  (next_cand)
   );
 
-  psw_pipe_reg #(.WIDTH(25)) u_wreq (
+  psw_pipe_reg #(.WIDTH(25), .GATE_DATA(1'b0)) u_wreq (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .test_en   (test_mode),
@@ -91,7 +91,7 @@ module psw_slice_ports (
     .out_data  (wreq_data)
   );
 
-  psw_pipe_reg #(.WIDTH(48)) u_mv (
+  psw_pipe_reg #(.WIDTH(48), .GATE_DATA(1'b0)) u_mv (
     .clk       (core_clk),
     .rst_n     (core_rst_n),
     .test_en   (test_mode),

@@ -92,7 +92,7 @@ module psw_coarse_search (
 
   psw_clock_gate u_block_row_gate (
     .clk     (clk),
-    .en      (frame_start || quarter_take),
+    .en      (frame_start || quarter_take || !rst_n),
     .test_en (test_en),
     .gclk    (block_row_clk)
   );

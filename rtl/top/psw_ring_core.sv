@@ -93,7 +93,7 @@ module psw_ring_core
 
   psw_clock_gate u_apply_gate (
     .clk     (clk),
-    .en      (apply),
+    .en      (apply || !rst_n),
     .test_en (test_en),
     .gclk    (apply_clk)
   );

@@ -126,7 +126,7 @@ module psw_top_bist
 
   psw_clock_gate u_count_gate (
     .clk     (clk),
-    .en      (state != IDLE),
+    .en      (state != IDLE || !rst_n),
     .test_en (test_en),
     .gclk    (count_clk)
   );
@@ -145,7 +145,7 @@ module psw_top_bist
 
   psw_clock_gate u_result_gate (
     .clk     (clk),
-    .en      (state[1] && all_done),
+    .en      (state[1] && all_done || !rst_n),
     .test_en (test_en),
     .gclk    (result_clk)
   );

@@ -438,7 +438,8 @@ proc trim_block_clocks {tolerance spef} {
 # SRAM clock trim
 # Each SRAM is clocked about 0.6 ns before the registers. Routing can make a macro's clock wire
 # longer than the tree stage estimated, so a macro that comes out more than the tolerance late
-# loses the last buffer before its clock pins, where that buffer drives nothing else.
+# loses the last buffer before its clock pins, where that buffer drives nothing else, and one that
+# comes out more than the tolerance early gets a buffer ahead of them.
 proc macro_clock_offsets {} {
     set clock [get_name [lindex [all_clocks] 0]]
     set pins [dict get [::clock_arrival::sinks $clock] func_slow]
@@ -463,7 +464,7 @@ proc macro_clock_offsets {} {
 
 proc macro_clocks_late {skew tolerance} {
     dict for {pin offset} [macro_clock_offsets] {
-        if {$offset > -$skew + $tolerance} {
+        if {$offset > -$skew + $tolerance || $offset < -$skew - $tolerance} {
             return 1
         }
     }
@@ -474,6 +475,20 @@ proc trim_macro_clocks {skew tolerance} {
     set block [ord::get_db_block]
     set count 0
     dict for {pin offset} [macro_clock_offsets] {
+        # A macro that comes out early gets one small buffer ahead of both its clock pins.
+        if {$offset < -$skew - $tolerance} {
+            set macro [file dirname $pin]
+            set name [string map {\\ {} / _ . _ \[ _ \] _} $macro]_clock_trim
+            if {[get_cells -quiet $name] ne ""} {
+                puts [format "macro clock: %s %+.3f ns, already trimmed" $pin $offset]
+                continue
+            }
+            insert_buffer -load_pins [get_pins [list $macro/A_CLK $macro/A_BIST_CLK]] \
+                -buffer_cell sg13g2_buf_2 -buffer_name $name -net_name ${name}_net
+            puts [format "macro clock: %s %+.3f ns, buffer %s added" $pin $offset $name]
+            incr count
+            continue
+        }
         if {$offset <= -$skew + $tolerance} {
             continue
         }

@@ -13,7 +13,7 @@ set core_rows   [expr {int(($die_height - 2 * 3.78) / $row_height)}]
 set core_box    [list 4.80 3.78 [format %.2f [expr {$die_width - 4.80}]] [format %.2f [expr {3.78 + $core_rows * $row_height}]]]
 set slice_x     {}
 foreach index {0 1 2 3} {
-    lappend slice_x [format %.2f [expr {$edge_margin + $index * ($slice_width + $channel)}]]
+    lappend slice_x [format %.2f [expr {$side_margin + $index * ($slice_width + $channel)}]]
 }
 set slice_y     $edge_margin
 set slice_pattern {u_slice%d}

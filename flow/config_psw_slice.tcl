@@ -36,10 +36,35 @@ set scan_feeds {}
 
 # Placement
 set place_density 0.60
+set macro_x [format %.2f [expr {round(($die_width - 784.48) / 2 / 0.48) * 0.48}]]
 set placement_regions {}
 
+# Each macro's read-data register is held to a strip of five rows along its pin edge, outside the
+# halo, as at the top's band. Left to the placer, the full bank that faces the core region from the
+# south had 16 of its A_DOUT nets pulled far enough into the SAD array to load the pin with up to
+# 91 fF, against the 64 fF that the macro allows.
+set strip_height [expr {5 * $row_height}]
+set stack_top [expr {[lindex $core_box 3] - $port_region_height}]
+set half_bank_edge $stack_top
+set full_bank_0_edge [expr {$stack_top - 2 * 118.78}]
+set full_bank_1_edge [expr {$full_bank_0_edge - $core_region_height}]
+set source_edge [expr {$full_bank_1_edge - 118.78 - 64.36}]
+foreach {name pattern edge side} [list \
+        read_half_bank u_banks.g_bank*2*.u_mem.rdata* $half_bank_edge north \
+        read_full_bank_0 u_banks.g_bank*0*.u_mem.rdata* $full_bank_0_edge south \
+        read_full_bank_1 u_banks.g_bank*1*.u_mem.rdata* $full_bank_1_edge north \
+        read_source u_source.u_mem.rdata* $source_edge south] {
+    if {$side eq "north"} {
+        set low [expr {$edge + $macro_halo}]
+    } else {
+        set low [expr {$edge - $macro_halo - $strip_height}]
+    }
+    lappend placement_regions $name [list $pattern] \
+        [format %.2f $macro_x] [format %.2f $low] [format %.2f [expr {$macro_x + 784.48}]] \
+        [format %.2f [expr {$low + $strip_height}]]
+}
+
 # Corridors beside the northern macro pair and the southern one, cut where the two macros meet
-set macro_x   [format %.2f [expr {round(($die_width - 784.48) / 2 / 0.48) * 0.48}]]
 set north_cut [format %.2f [expr {[lindex $core_box 3] - $port_region_height - 118.78}]]
 set south_cut [format %.2f [expr {$north_cut - 118.78 - $core_region_height - 118.78}]]
 set corridors [list \

@@ -88,6 +88,29 @@ from = ["core_rst_n", "ring_rst_n"]
 modes = ["shift"]
 reason = "with test_mode high the reset synchronizers are bypassed and both pins reach the flops directly. The tester holds them high while shifting and may pulse them in a capture cycle, which shift mode times against the scan clock."
 
+# Release 1.2 spends at least 10% less energy on the testbench's workload than release 1.1, whose
+# layout R13 read 126,003.9 nJ in its whole run (signoff 1.6d), with each slice counted at its own
+# run's figure (a slice read 17,784.8 nJ there). The bench's cycle counts stay within 2% of
+# release 1.1's 221.5, 888.7 and 20,489.
+[[goal]]
+figure = "workload_energy_nj"
+max = 113403.5
+
+[[goal]]
+figure = "bench_cycles_per_block"
+min = 217.07
+max = 225.93
+
+[[goal]]
+figure = "bench_slice_cycles_per_block"
+min = 870.93
+max = 906.47
+
+[[goal]]
+figure = "bench_bist_cycles"
+min = 20079.2
+max = 20898.8
+
 # The kit's extra rules take over three and a half hours at this die's size. They are left out here as at a
 # release of a design over 10,000 cells, and run in a configuration generated from this one
 # (make drc-extra); the slice's own run keeps them.

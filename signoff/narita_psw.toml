@@ -50,13 +50,6 @@ what = "constant_output"
 names = ["m_axi_arburst", "m_axi_arsize"]
 reason = "the block issues only INCR bursts of 8-byte beats, so ARBURST is tied to 1 and ARSIZE to 3"
 
-# Scan into the slices
-[[crossing]]
-scheme = "other"
-from = ["u_ring.*"]
-to = ["u_slice*.scan_in"]
-reason = "a scan connection. Some top segments end in a ring flop and continue into a slice chain, whose first flop takes scan_in only while scan_en is high. In shift the ring runs on the core clock through the test clock mux, and the path is a plain scan path."
-
 # Ring and core handshake
 [[crossing]]
 scheme = "synchroniser"

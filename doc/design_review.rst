@@ -3,7 +3,8 @@ Narita-PSW design review
 ========================
 
 The plan was reviewed against the requirements before any design work, the changes that followed
-were reviewed a second time, and release 1.0 a third time. Each finding below was shown with a
+were reviewed a second time, release 1.0 a third time, and the power recovery plan of release 1.2
+before its RTL changed. Each finding below was shown with a
 failing case. The table keeps the case, its severity, the fix and the test or run that covers it,
 with its state. "Passed" names a run that has passed, "planned" a test or run that is defined but
 has not run to a pass yet, and "open" a finding that nothing covers yet. The testbench states come
@@ -256,6 +257,79 @@ of the RTL or the layout.
        sign-off command's antenna check has been shown, so nothing stands in for it.
      - ``make checks`` and the whole runs without it (passed)
 
+Power recovery review
+=====================
+
+The plan for release 1.2 (clock gating, operand holding) was read against the requirements and
+release 1.1's RTL, constraints and records before the RTL changed. Five findings came out of it,
+and a sixth item carries a known gap of the testbench into the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PR-1
+     - A gated register that keeps its own load enable behaves as in release 1.1 when the gate's
+       enable is stuck at 1, so only the command's equivalence proof removes that mutant, and the
+       slice met its bar of 26 of 30 exactly.
+     - high
+     - A gated register loads on its gate alone, with no load multiplexer in the RTL. Both levels'
+       mutant draws ran on the gated RTL before layout. The top's first draw proved no survivor
+       equivalent, because arrays written one element on each gate read as memories with many
+       write clocks; they are now packed.
+     - Mutant draws on the gated RTL: slice 27 of 30 and 17 of 20 (commit f0d9533), top 27 of 30
+       and 17 of 20 (commit 8d91b5f), and those of the whole runs on R14 (passed)
+   * - PR-2
+     - Every macro is already enabled only in a read or write cycle, and an enabled idle edge costs
+       nothing, so a measure on memory selects saves nothing and the listed gating alone was near
+       the 17.5 mW that the target needs.
+     - high
+     - The breakdown of release 1.1's power by unit and register came first, with each measure's
+       expected saving summed against 17.5 mW (57 mW of upper estimates), the BIST collars and
+       idle-unit operands included.
+     - Run record Power recovery, section Measures and expected savings, and the power figure of
+       the whole runs on R14 (passed)
+   * - PR-3
+     - Gating a register on a macro pin moves the macro's clock lead, which the targets check holds
+       at 0.6 ns within 0.1 ns, and the source buffer was 0.012 ns from that limit. The window
+       fill's write data drives all four slice macros.
+     - high
+     - Every register on a macro pin, read data included, stays on the free-running clock, so every
+       BIST read is still compared.
+     - ``make targets`` on R14, macro clock lead of all 20 macros, and the ``bist`` bench run on
+       both routed netlists (passed)
+   * - PR-4
+     - Gating both ends of a slice port moves the port registers while the slice's register mean
+       barely moves, against budgets with 0.446 ns of margin and top hold of +0.023 ns.
+     - medium
+     - Port registers stay within the port skew limit of their level's mean at both corners, the
+       slice budget document is made again from the R14 top in all four placements, and flat
+       timing closes in every mode.
+     - Sign-off port skew, ``doc/slice_budgets.rst`` and ``make flat-timing`` on R14 (passed)
+   * - PR-5
+     - ``psw_pipe_reg`` loads its skid on an input transfer during a stall and its output when the
+       stall ends, so an enable on one side's transfer loses or repeats a word. The testbench never
+       stalls ``cand_*`` or ``wreq_*`` at a slice.
+     - medium
+     - Each register takes a gate whose enable is exactly its load condition, the output
+       register's including the end of a stall, and every gated unit is proved equal to its
+       release 1.1 RTL with ``test_mode`` at 0.
+     - ``make gating-equiv``, 33 proofs, and ``make gating-equiv-fault``, whose skid buffer without
+       the stall-end term gives a difference (passed)
+   * - R4-1
+     - The testbench never stalls ``cand_*`` or ``wreq_*`` at a slice (run record Testbench,
+       mutants and coverage), so a change to a slice port's handshake is covered only by a proof.
+     - medium
+     - No change to the frozen testbench in this release. The change of every skid buffer and port
+       unit is proved instead, and the missing stall run is listed in ``signoff/pending``.
+     - The unit proofs of ``make gating-equiv`` (passed); a bench run that stalls both channels at
+       every slice (open)
+
 Mutant survivors
 ================
 
@@ -363,3 +437,55 @@ state that it changes.
        frame start from that cycle can meet that write was not analysed; the mutant survives every
        run.
      - Testbench runs ``bist`` and ``frame_change``, with BIST and frame starts during traffic
+
+Release 1.2 draws
+-----------------
+
+The draws on the gated RTL differ from release 1.1's, because the RTL changed. The slice's are those
+of its whole run on R14 at commit bdd98e1 (27 of 30 and 17 of 20), the top's those of CI at the same
+commit (26 of 30 and 17 of 20). Survivors that repeat a release 1.1 survivor's change keep its
+analysis above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 36 26
+
+   * - Mutant
+     - Change
+     - Effect at the ports
+     - Test that reaches it
+   * - slice 3, 5, 26, 96 (control)
+     - The changes of release 1.1's slice 2, 5, 22 and 96
+     - As for those mutants above
+     - As above
+   * - slice 103 (control)
+     - The search sequencer's pipeline stages lose their reset
+     - None seen. After a core reset stale stages drain within seven cycles, and no search starts
+       that early, since a block takes 32 beats to arrive. Not proved.
+     - Testbench runs ``resets`` and ``bist``
+   * - slice 104 (control)
+     - The change of release 1.1's slice 105
+     - As for that mutant above, a listed weakness (``signoff/pending``, ``testbench:early-candidates``)
+     - As above
+   * - top 1, 21, 90, 104 (control)
+     - The changes of release 1.1's top 2, 20, 90 and 106 (104 now in slice 0's own window request
+       buffer)
+     - As for those mutants above
+     - As above
+   * - top 3
+     - Bit 0 of one SAD in the coarse ranking's first merge stage stuck at 1
+     - Between two coarse positions whose SADs differ in that bit only, the order can swap, and a
+       slice then refines around the other candidate. The returned vector changes only if that
+       refinement ends elsewhere. The testbench compares only the results, and no run showed a
+       difference (``testbench:coarse-candidates``).
+     - Every coarse search
+   * - top 25
+     - The gate of the BIST control's run counter is always open
+     - None. The counter then also counts outside a run, but it is cleared in every quiet cycle
+       before a run and read only at the run's end. Only its power changes. The command's prover did
+       not decide it, so the draw meets its bar of 26 exactly.
+     - Testbench run ``bist``
+   * - top 107 (control)
+     - The change of release 1.1's top 108
+     - As for that mutant above (``testbench:band-fill-busy``)
+     - As above

@@ -37,6 +37,14 @@ R13a  psw_slice   1101.12 x 1549.80  routed, GDS   +1.60     0.00      +0.03    
 R13a  narita_psw  4513.92 x 2256.96  routed, GDS   +0.15     0.00      +0.07      n/a       0    n/a         52.1%
 R13   psw_slice   1101.12 x 1549.80  routed, GDS   +0.78     0.00      +0.07      3         0    882,860     51.7%
 R13   narita_psw  4513.92 x 2256.96  routed, GDS   +0.17     0.00      +0.04      1,461     0    n/a         51.9%
+R14a  psw_slice   1101.12 x 1549.80  routed, GDS   +1.00     0.00      +0.04      not kept  0    875,118     51.3%
+R14a  narita_psw  4513.92 x 2256.96  routed, GDS   +0.25     0.00      +0.08      not kept  0    n/a         49.2%
+R14b  psw_slice   1086.72 x 1549.80  routed, GDS   +0.98     0.00      +0.02      not kept  0    n/a         51.9%
+R14b  narita_psw  4456.32 x 2228.16  routed, GDS   +0.25     0.00      +0.04      not kept  0    n/a         51.5%
+R14c  psw_slice   1085.76 x 1549.80  routed, GDS   +0.88     0.00      +0.03      1         0    n/a         51.9%
+R14c  narita_psw  4452.48 x 2226.24  routed, GDS   +0.16     0.00      +0.07      57        0    n/a         52.7%
+R14   psw_slice   1087.68 x 1546.02  routed, GDS   +1.02     0.00      +0.03      1         0    881,875     52.4%
+R14   narita_psw  4472.64 x 2236.32  routed, GDS   +0.78     0.00      +0.05      130       0    n/a         51.6%
 ====  ==========  =================  ============  ========  ========  =========  ========  ===  ==========  ===========
 
 R1 is the first placement of both levels, at 128 absolute-difference units and the outline of the
@@ -69,6 +77,13 @@ slice clock pins and of a late SRAM clock. From R13 on, the overflow column give
 router's final total over the adjusted capacity. Every edge in it still had free tracks
 (``GRT-9010 ... all have free tracks``), and the detailed router ended with no violation.
 
+R14a to R14 are the clock-gated design of release 1.2 (``power_recovery.rst``). R14a is built in
+release 1.1's outline, and each later run in the outline solved from the routed areas of the one
+before, until both levels came within the 51.5% to 52.5% of the target check. Between R14c and R14
+two builds in R14's slice outline did not count: the first (R14d) failed the slice's A_DOUT load,
+which the slice's read-data strips mended, and the second (R14e) routed the top at 52.6%, which
+the top's wider side margins mended.
+
 The records below explain the runs that decided something.
 
 ================================ ==================================================================
@@ -91,4 +106,5 @@ Record                           Decision
 ``release_1_1.rst``              release 1.1: slice monitors, passing whole and release runs
 ``extra_rules.rst``              the top's DRC with the kit's extra rules, its stand-ins, and antenna
                                  rules across the slice's edge
+``power_recovery.rst``           release 1.2: power breakdown, clock gating, proofs and run R14
 ================================ ==================================================================

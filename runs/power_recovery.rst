@@ -58,23 +58,24 @@ sum               13.280  0.096        5.366       4.143  1.788  24.673
 
 Top's own cells and band macros, in mW (units under 0.5 mW left out):
 
-===================  =====  ==========  =====  =====  ======
-Unit                 Flops  Clock tree  Logic  Macro  Total
-===================  =====  ==========  =====  =====  ======
-``u_search``         9.238  3.645       4.479  0      17.363
-``u_band``           4.280  1.881       0.496  4.568  11.226
-``u_alloc``          6.604  2.878       0.366  0      9.848
-``u_port0`` to 3     11.075 4.637       3.173  0      18.883
-``u_wb_station1,2``  2.857  0.528       3.291  0      6.677
-``u_intake``         1.457  0.711       0.217  0      2.385
-``u_ring_core``      1.627  0.689       0.001  0      2.316
-``u_axi``            1.230  0.390       0.338  0      1.957
-output ports         0      0           1.741  0      1.741
-``u_band_fill``      0.870  0.317       0.009  0      1.196
-``u_bist``           0.546  0.241       0.004  0      0.791
-``u_merge``          0.501  0.238       0.005  0      0.744
-sum (all units)      40.602 16.811      14.132 4.568  76.114
-===================  =====  ==========  =====  =====  ======
+===================  ======  ======  ======  =====  ======
+Unit                 Flops   Clock   Logic   Macro  Total
+===================  ======  ======  ======  =====  ======
+``u_search``         9.238   3.645   4.479   0      17.363
+``u_band``           4.280   1.881   0.496   4.568  11.226
+``u_alloc``          6.604   2.878   0.366   0      9.848
+``u_port0`` to 3     11.075  4.637   3.173   0      18.883
+``u_wb_station1,2``  2.857   0.528   3.291   0      6.677
+``u_intake``         1.457   0.711   0.217   0      2.385
+``u_ring_core``      1.627   0.689   0.001   0      2.316
+``u_axi``            1.230   0.390   0.338   0      1.957
+output ports         0       0       1.741   0      1.741
+``u_band_fill``      0.870   0.317   0.009   0      1.196
+``u_bist``           0.546   0.241   0.004   0      0.791
+``u_merge``          0.501   0.238   0.005   0      0.744
+sum (all units)      40.602  16.811  14.132  4.568  76.114
+===================  ======  ======  ======  =====  ======
+
 
 A flop draws about 4.3 uW on the clock alone, so the registers that hold their value cost as
 much as those that work. In the slice, 3,076 of 4,928 flops change their output in under 5% of
@@ -128,3 +129,129 @@ idles, which the activity does not give.
 
 The figures come from ``make power-breakdown`` on the whole runs above, with the groups in
 ``scripts/power_measures.tsv``.
+
+Gating
+------
+
+The RTL gates the groups of the measures, each on its own ``psw_clock_gate`` with an enable of
+at most two gates from flops, and a gated register loads on its gate alone. The specification's
+section Clock gating lists every group with its enable and expected saving: 166 gates at the top
+and 76 in a slice, shared modules included. Synthesis drops the load multiplexers, so the top
+synthesizes to 31,879 cells against 44,168 and the slice to 21,121 against 22,327, with the same
+registers.
+
+Four findings changed the RTL, three before layout and one after the first sign-off run:
+
+* With ``test_mode`` high every gate is open, so a gated register loads in every cycle. The
+  testbench's ``test_mode`` run holds the source port through a core reset, and it failed with
+  the ring core's ``cfg_valid`` and the merger's ``in_flight`` gated, and in the slice with
+  ``next_request`` and ``result`` gated (``reset_hold``, ``wreq_data`` 0x0ffcfff against 0).
+  These four stay on the free clock.
+* The band's read tags, the intake's column sums and the allocator's queue and held rectangles
+  were unpacked arrays written one element on each gate. The sign-off command's mutant prover
+  read each as a memory with many write clocks, could not model it (``Cannot find the model for
+  subcircuit $mem_v2``), and so proved no top survivor equivalent: the top's draw caught 25 of 30
+  against 26. The first two are now packed.
+* The allocator's queue entries, held rectangles and request word loaded in more cycles than in
+  release 1.1, on shallow enables, and their unit proof stayed undecided after 20 minutes. They
+  are back on the free clock with release 1.1's loads, which gives up at most 6 mW of the
+  estimate. The coarse search's SAD tags are back on the free clock too, because the first unit
+  proof found that a band return outside a search would reach the ranking with a stale tag.
+* The sign-off command's gate-level runs start from random register values with the reset
+  already low, so no reset edge comes. Registers with an asynchronous reset behind a shut gate
+  kept their random values: the BIST sequencers started a run and a collar set its fail bit (the
+  slice's first whole run on R14, seeds 2 and 3, ``psw_sram_512x64.sv:54`` and ``slice monitor
+  bist_fail``). Such gates now also open while the reset is low. In the same run the slice
+  monitor's ``reset_hold`` check failed in ``test_mode``, where every gate is open, because the
+  gated data of the window request and result skid buffers took their inputs during the reset;
+  those two keep release 1.1's load enables (``GATE_DATA`` at 0). All ten bench runs then passed
+  in RTL from zero, ones and three random starts.
+
+Proofs and draws before layout
+------------------------------
+
+``make gating-equiv`` proves every changed unit equal to release 1.1 with the test enable at 0:
+28 units, the slice and the top with their changed units boxed, and five readers of data that a
+gate now keeps while its valid is low. The equivalence checker decides 21 of them. The other 12
+are proved by property-directed reachability on a miter of the two RTLs: the units that load
+registers in other cycles than before (``psw_top_bist``, ``psw_axi_rd``, ``psw_best_select``,
+``psw_search_seq``, and ``psw_win_alloc`` for its fill beat), both levels and the five readers,
+where the checker found no relation between the register sets and gave no answer. The list of
+units and methods is ``checks/gating_equiv/units``. On the RTL of commit 5da559e, 28 units proved in
+one run and the other five, whose gates open in reset, proved by that method in a second (unit
+list of commit 9ca4fe1), in 7 minutes on four cores in all. ``make gating-equiv-fault`` shows three
+planted faults as differences, among them a skid buffer whose output gate misses the end of a stall.
+
+Layout R14
+----------
+
+The gated design is smaller, so the outline was solved again from the built one, each time from
+the routed cell areas of the last build (``flow/config_outline.tcl``):
+
+======  ======================  ======================  ============  ============  =====================
+Run     Slice (um)              Die (um)                Slice util.   Band util.    Note
+======  ======================  ======================  ============  ============  =====================
+R14a    1101.12 x 1549.80       4513.92 x 2256.96       51.3%         49.2%         release 1.1's outline
+R14b    1086.72 x 1549.80       4456.32 x 2228.16       51.9%         51.5%         from R14a's areas
+R14c    1085.76 x 1549.80       4452.48 x 2226.24       51.9%         52.7%         from R14b's areas
+R14d    1087.68 x 1546.02       4460.16 x 2230.08       52.0%         51.9%         from R14c's areas
+R14e    1087.68 x 1546.02       4460.16 x 2230.08       52.4%         52.6%         read-data strips
+R14     1087.68 x 1546.02       4472.64 x 2236.32       52.4%         51.6%         top's side margins
+======  ======================  ======================  ============  ============  =====================
+
+The top's routed cell area moved from 921,594 um2 in R14b to 950,238 um2 in R14c, with the packed
+arrays and one site less of slice width, and the check's window of 51.5% to 52.5% is narrower
+than that step. R14d to R14 keep the slice outline solved from R14c's areas.
+
+The first R14 build failed the slice's electrical check: 16 A_DOUT pins of the full bank south of
+the core region carried up to 91 fF against the macro's 64 fF, because the placer had pulled their
+read-data registers into the SAD array. The flow's own limit report leaves A_DOUT out, since the
+flow's view of the macro gives it no limit. Each slice macro's read-data register is now held to a
+strip of five rows along its pin edge, as the band's are at the top (``flow/config_psw_slice.tcl``).
+R14d also showed the two RTL faults of the last item in the list above, so R14e has the mended RTL
+and the strips. Its top routed 968,726 um2 of cells, 52.6% of the band, and band macro 0 was clocked
+0.720 ns ahead of its registers against the 0.6 +- 0.1 ns of the targets check. The slice kept its
+outline, since its whole run had begun, and the top's west and east margins grew in whole sites
+to 16.32 um until the band held R14e's cells at 52%. The ECO now also gives an SRAM clock that comes
+out more than its tolerance early a buffer ahead of its clock pins, which it did for band macros 1
+and 3 in R14. The top of R14 was built against R14e's slice, which the changed flow scripts would
+build again unchanged only if no macro trim fires in the slice, which was not checked.
+
+Sign-off and result
+-------------------
+
+The slice's whole run with ``--record`` on R14 at commit bdd98e1 (routed DEF ``32fa3de3``) ends
+``SIGNOFF PASS psw_slice: 29 passed``, with setup +1.016 ns, hold +0.042 ns, the mutant draws at 27
+of 30 and 17 of 20, and the gate-level runs passing from zero, ones and three random starts. At the
+top, ``--only electrical,slack`` on R14 passes with setup +0.842 ns and hold +0.079 ns.
+
+A first whole run of the top and a first release run of the slice read their GDS files while a
+``make`` of the pictures merged them again from the same DEFs, and both failed LVS on it
+(``486067 shapes of the database are missing from the GDS``). The top's run also failed its
+crossings check on an entry for scan paths from the ring into the slices, which R14's chains no
+longer have and which is removed. The slice's whole run is repeated on the merged GDS, because the
+top's levels check wants the slice's run on the same file; the top's whole run and both release
+runs follow it. No ``make`` may run in ``build/`` while a sign-off run reads it.
+
+The top's power check alone, from a scratch copy of its configuration in which each slice counts
+at the slice run's 19.985 mW, gives the release's energy (mW, and nJ for the energy):
+
+=================================  ==========  ==========  ==========  ==========
+Figure                             Slice R13   Slice R14   Top R13     Top R14
+=================================  ==========  ==========  ==========  ==========
+clock                              5.461       4.362       16.813      10.373
+sequential                         13.280      9.633       40.602      21.493
+combinational                      4.143       4.198       14.130      12.618
+macro                              1.788       1.793       103.260     84.508
+leakage                            0.008       0.008       0.015       0.014
+``power_mw``                       24.673      19.985      174.806     128.992
+top's own cells and band macros                            76.114      49.050
+``workload_energy_nj``             17,784.8    14,405.9    126,003.9   92,980.2
+=================================  ==========  ==========  ==========  ==========
+
+The whole block spends 26.2% less energy on the workload, against the 10% of the target, and the
+cycle counts are unchanged. The measured cut of 45.8 mW is 80% of the 57 mW of upper estimates,
+although the allocator's queue and held rectangles, the slice's window request and result buffers
+and four registers of the ``test_mode`` run went back on the free clock. The clock tree fell from
+16.8 to 10.4 mW at the top and from 5.5 to 4.4 mW in a slice, and the flops from 40.6 to 21.5 mW
+and from 13.3 to 9.6 mW.

@@ -18,15 +18,15 @@ narita_psw,wire_length_um,6.04488e+06
 psw_slice,bench_bist_cycles,20489
 psw_slice,bench_cycles_per_block,221.5
 psw_slice,bench_slice_cycles_per_block,888.7
-psw_slice,cell_area_um2,552830
-psw_slice,core_area_um2,1.68339e+06
-psw_slice,die_area_um2,1.70652e+06
+psw_slice,cell_area_um2,551124
+psw_slice,core_area_um2,1.65858e+06
+psw_slice,die_area_um2,1.68158e+06
 psw_slice,excepted_endpoints,0
 psw_slice,exceptions,4
-psw_slice,hold_slack_ns,0.068241
+psw_slice,hold_slack_ns,0.042437
 psw_slice,period_ns,8.7
-psw_slice,power_mw,24.673
-psw_slice,setup_slack_ns,0.874603
-psw_slice,synth_cells,22327
-psw_slice,timed_endpoints,37436
-psw_slice,wire_length_um,2.0498e+06
+psw_slice,power_mw,19.9854
+psw_slice,setup_slack_ns,1.01638
+psw_slice,synth_cells,21866
+psw_slice,timed_endpoints,37508
+psw_slice,wire_length_um,2.11966e+06

@@ -9,7 +9,7 @@ hardened slice, `psw_slice`, and 20 SRAM macros, with memory BIST and scan.
 
 ![Placed top level by unit](doc/images/unit_picture_narita_psw.png)
 
-The picture shows the top of run R13 as placed and routed, its cells coloured by unit: the four
+The picture shows the top of run R14 as placed and routed, its cells coloured by unit: the four
 band macros along the north, the coarse search below them, the allocator and AXI master to the
 east, the port banks in a strip over the four slice placements. It is drawn from the routed DEF by
 `scripts/unit_picture` (`make unit-pictures`). The slice's picture and routed pictures of both
@@ -17,108 +17,139 @@ levels by layer pair are in `doc/images/`.
 
 ## State
 
-This is **release 1.1**, commit d8674d1 for the design, testbench, constraints and sign-off
-configuration (later commits change records, CI's test and the pending list), and it is **signed
-off** by the runs below. It holds the layout of run R13, unchanged since release 1.0 (commit 7bce849): both levels routed to GDS at 8.70 ns, built by
-`make handoff` from commit c1614be with the configuration of commit 7b14836. At commit d8674d1 the
-whole `signoff run`s (with `--record`) and the release runs (`--release`) end SIGNOFF PASS at both
-levels:
+This is **release 1.2**, the release 1.1 design with clock gating, at commit 5c0b290 for the
+design, constraints and sign-off configuration. It is **not signed off yet**: the slice's whole `signoff run` on the release's layout ends SIGNOFF PASS, and
+the top's whole run and both release runs are still to run on it (Open items).
+
+The layout is run R14: both levels routed to GDS at 8.70 ns, in an outline solved again from the
+gated design's routed areas (slice 1,087.68 x 1,546.02 um, die 4,472.64 x 2,236.32 um), built by
+`make handoff`. The power breakdown of release 1.1, the gated groups, the proofs, the layout runs
+and the findings on the way are recorded in `runs/power_recovery.rst`.
 
 ```
 SIGNOFF PASS psw_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
-SIGNOFF PASS psw_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults       (--release)
-SIGNOFF PASS narita_psw: 30 passed; not applicable: frozen, rebuilt, faults, record
-SIGNOFF PASS narita_psw: 31 passed; not applicable: frozen, rebuilt, faults       (--release)
 ```
 
-Release 1.0 was open on one item, the slice's mutant draw (25 of 30 against a bar of 26). The slice
-ports now have a table of their values in reset in the interface description, and the top's
-testbench has a monitor beside each of the four slices, which checks the slice interface in every
-cycle. The monitors run in the slice's sign-off, on a harness generated from the top's RTL, because
-a monitor inside `narita_psw` would reach inside the top's design (`runs/bench_and_mutants.rst`).
-They catch the lost reset of the slice's `bist_fail`, and the draw is 26 of 30. The survivors of
-both levels, with their effect at the ports, are in the review table (`doc/design_review.rst`). The
-project's own checks (`make checks`: scan shift, four-state, flat timing in every mode and corner,
-and the layout targets) pass on R13. The release is recorded with its views' manifest in
-`runs/release_1_1.rst`, the sign-off figures in `runs/signoff.csv`, and short excerpts in
-`runs/signoff_excerpts.rst`. On a clean clone of commit d8674d1 with an empty HOME, `make signoff THREADS=4` rebuilt both levels
-byte for byte (both routed DEFs equal R13's), repeated SIGNOFF PASS at both levels and passed every
-own check in 2 h 21 min on a shared machine, and `make release` read back all 26 views in 68 s, with
-the SHA-256 of release 1.0 in 24 of them. The two GDS files differ only in the time stamps of their
-library and structure headers, at the same size.
+That line is the slice's whole run with `--record` on R14 at commit bdd98e1 (routed DEF
+`32fa3de3`). At the top, the sign-off command's electrical and slack checks pass on R14
+(`--only electrical,slack`), and its power check gives the figure below (`--only power`).
 
-Three `tool:` rows stand in `signoff/pending` (Open items below). Two are outside the release
-runs: the top's DRC with the kit's extra rules has no verdict from the sign-off command, and own
-checks stand in for it. The third is the slice's mutant draw: it reaches its bar only when the
-command's proof of one mutant ends within a fixed CPU-time limit, which it did in 11 of 13 runs,
-including all four above, and not in CI at 3e47a7b. A run in which the proof does not end gives
-SIGNOFF OPEN on that row, not SIGNOFF PASS. A release run of the slice with the row, at commit
-4a24567, ended SIGNOFF PASS with the command's note that nothing fails under it.
+### Power on the workload
 
-| Target (specification) | Measured (run R13, sign-off runs at commit d8674d1) | Source |
+Release 1.2 spends 26.2% less energy on the testbench's workload than release 1.1, against the 10%
+that the target asks for and the goal of at most 113,403.5 nJ in `signoff/narita_psw.toml`. Every
+column comes from the same sign-off command (1.6d) on the same workload of 720,821.1 ns, at the
+typical corner. R13's are its whole runs. R14's slice column is the slice's whole run, and R14's
+top column the top's power check alone (`--only power`, from a scratch copy of the top's
+configuration that gives each slice the slice run's 19.985 mW, since the slice's report was being
+written again); the top's whole run has not given its figure yet. `make power-breakdown` breaks the
+figures down by unit (`runs/power_recovery.rst`).
+
+| Power on the workload (mW) | Slice, R13 | Slice, R14 | Top, R13 | Top, R14 |
+|---|---|---|---|---|
+| clock | 5.461 | 4.362 | 16.813 | 10.373 |
+| sequential | 13.280 | 9.633 | 40.602 | 21.493 |
+| combinational | 4.143 | 4.198 | 14.130 | 12.618 |
+| macro (top: four slices and the band macros) | 1.788 | 1.793 | 103.260 | 84.508 |
+| leakage | 0.008 | 0.008 | 0.015 | 0.014 |
+| total (`power_mw`) | 24.673 | 19.985 | 174.806 | 128.992 |
+| top's own cells and band macros | | | 76.114 | 49.050 |
+| `workload_energy_nj` | 17,784.8 | 14,405.9 | 126,003.9 | 92,980.2 |
+| change of energy | | -19.0% | | -26.2% |
+
+The bench's cycle counts are unchanged: 221.5 cycles a block, 888.7 slice cycles a block and
+20,489 BIST cycles, each within the goals of 2% around release 1.1's that `signoff/narita_psw.toml`
+now holds beside the energy goal.
+
+### Targets
+
+| Target (specification) | Measured (run R14) | Source |
 |---|---|---|
-| Core clock 8.70 ns, func and bist, slow corner (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | sign-off setup slack +0.875 ns (slice), +0.088 ns (top, with the slice's views); flat timing across both levels +0.173 ns | whole sign-off runs, `make flat-timing` |
-| Hold at the fast corner, 50 ps uncertainty | +0.068 ns (slice), +0.023 ns (top); flat +0.052 ns, set by the top's `m_axi_rready` output | whole sign-off runs, `make flat-timing` |
-| Scan shift at 25 MHz | setup +15.728 ns at the top, flat +8.036 ns; every chain shifts its pattern back | sign-off, `make flat-timing`, `make scan-shift` |
-| Flat timing across both levels in every mode | passes in func, bist and shift at both corners | `make flat-timing` |
+| Core clock 8.70 ns, func and bist, slow corner (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | sign-off setup slack +1.016 ns (slice), +0.842 ns (top, with the slice's views) | slice whole run, top `--only electrical,slack` |
+| Hold at the fast corner, 50 ps uncertainty | +0.042 ns (slice), +0.079 ns (top) | the same runs |
+| Flat timing across both levels in every mode | not judged on R14 yet: the check reads the top's whole run | `make flat-timing` |
 | Throughput, one block per 460 cycles | 221.5 cycles per block, at 64-cycle AXI latency | bench run `workload` |
 | Slice chain, 1,840 cycles per block | 888.7 cycles | bench run `workload` |
-| BIST under 50,000 cycles, pass/fail per macro over the ring | 20,489 cycles, 20 of 20 pass bits read, also on the routed netlists | bench run `bist`, gatesim |
-| Utilization 52% at both levels, as routed | 51.7% (slice), 51.9% (band); 49.9% and 49.8% placed | `make targets` |
-| Outline twice as wide as tall, one slice outline placed four times; die goals 10.3 and 1.73 mm2 | die 4,513.92 x 2,256.96 um (10.19 mm2), slice 1,101.12 x 1,549.80 um (1.71 mm2), four R0 placements | `make targets`, sign-off goals |
+| BIST under 50,000 cycles, pass/fail per macro over the ring | 20,489 cycles; the slice's gate-level runs pass from zero, ones and three random starts | bench run `bist`, slice gatesim |
+| Utilization 52% at both levels, as routed | 52.4% (slice), 51.6% (band); 50.7% and 48.6% placed | `make targets` |
+| Outline twice as wide as tall, one slice outline placed four times; die goals 10.3 and 1.73 mm2 | die 4,472.64 x 2,236.32 um (10.00 mm2), slice 1,087.68 x 1,546.02 um (1.68 mm2), four R0 placements | `make targets` |
 | Channels between slices at most 30 um | 29.76 um | `make targets` |
-| Pin edges and layers | every pin on its edge, slice signals up to Metal5, grid on Metal5 and TopMetal1, top signals up to TopMetal1, TopMetal2 in its grid | `make targets`, sign-off routing |
+| Every SRAM clocked 0.6 ns ahead of its registers, within 0.1 ns | -0.529 to -0.700 ns at the slow corner, all 20 macros | `make targets` |
 | No BIST or scan cell between a macro pin and its register; read data registered in the access cycle | every input of the 20 macros from a flop through buffers only, every read bit straight to its register | `make targets` |
-| Static IR drop 3% (1.5% per level) | 0.047% in the slice and 0.658% at the top, fed at the ends of its TopMetal2 straps | whole sign-off runs |
-| Scan: 16 boundary chains within 10% | 1,747 to 1,748 flops each, traced in the routed netlists and shifted in simulation | `make targets`, `make scan-shift` |
-| Slice clock balance at the top | each slice's register mean within the top's register spread at both corners, -0.070 to -0.033 ns (slow) and -0.018 to +0.006 ns (fast) from the top's mean | `make targets` |
-| Coverage 90% of lines and branches, in CI | 99.10% and 98.73% (slice), 99.34% and 98.81% (top) | sign-off coverage |
-| Size, about 16,000 cells a slice and 15,000 in the top (79,000 in all) | 22,327 a slice and 44,168 in the top at synthesis; as routed 29,815 and 59,818, 179,078 in all | sign-off size, `runs/cell_counts.rst` |
-| Sign-off, SIGNOFF PASS at both levels | SIGNOFF PASS at both levels, in the whole and the release runs at commit d8674d1; slice mutants 26 of 30 and 18 of 20, top 27 of 30 and 16 of 20 | `runs/release_1_1.rst`, `runs/signoff.csv` |
+| Static IR drop 3% (1.5% per level) | 0.043% in the slice | slice whole run |
+| Scan: 16 boundary chains within 10% | 1,745 to 1,749 flops each, traced in the routed netlists | `make targets` |
+| Slice clock balance at the top | each slice's register mean within the top's register spread at both corners, -0.121 to -0.056 ns (slow) and -0.020 to -0.003 ns (fast) from the top's mean | `make targets` |
+| Coverage 90% of lines and branches, in CI | 99.65% and 99.13% (slice), 99.56% and 99.10% (top) | sign-off coverage |
+| Size, about 16,000 cells a slice and 15,000 in the top (79,000 in all) | 21,866 a slice and 34,640 in the top at synthesis; as routed 29,276 and 51,224, 168,328 in all | sign-off size, `runs/cell_counts.rst` |
+| Mutant draws on the gated RTL | slice 27 of 30 and 17 of 20, top 26 of 30 and 17 of 20, against bars of 26 and 14 | slice whole run, CI at commit bdd98e1 |
+| Every gated unit equal to release 1.1 with `test_mode` at 0 | 33 proofs | `make gating-equiv` |
 
 `AD_UNITS` is 96, the value in the accepted range of 96 to 192 that brings a slice nearest its
-estimate. Even so the whole design holds about 2.3 times the requirements' estimate of cells: a
-slice's SAD array alone has 14,372 cells, and the coarse search 17,924 (`runs/cell_counts.rst`).
+estimate. The gated design holds 168,328 cells as routed, about 2.1 times the requirements'
+estimate of 79,000 (`runs/cell_counts.rst`).
 
 ### Open items
 
+- The top's whole `signoff run` on R14 has not ended yet. A first one began at commit bdd98e1,
+  while a `make` of the pictures merged both GDS files again; its LVS read the top's GDS in the
+  middle of that and failed, and its crossings check failed on an entry for scan paths from the
+  ring into the slices that R14's chains no longer have, which is removed. The slice's first
+  release run failed LVS the same way. The slice's whole run is being repeated on the merged GDS,
+  since the top's levels check wants it on the same file, and the top's whole run and both release
+  runs follow it. Until they end SIGNOFF PASS, release 1.2 is not signed off, and release 1.1 is
+  the signed-off one.
+- Still to run on R14 once the top's whole run has ended: `make flat-timing`, which compares its
+  endpoints with both whole runs, the slice budget document (`make slice-budget-doc RUN=R14`, which
+  reads flat timing; `doc/slice_budgets.rst` still gives R13's shares), and `make release RUN=R14`.
+  `make targets` passes on R14. `scan-shift` and `four-state` passed on the netlists of R14c, an
+  earlier build of the same RTL but for the fixes of commit 5da559e, and are to run again on R14.
+  `mutant-lockstep` passes on the release's RTL, and `gating-equiv` proves all 33 units on it.
 - The top's DRC with the kit's extra rules (`make drc-extra`) has no verdict from the sign-off
   command. The release runs leave the extra rules out, as the command does at a release of over
-  10,000 cells, and the slice's whole run passes with them. At the top, seven of the nine parts end
-  on R13, and only the metal rules' part marks anything: M3.d twice at slice wire ends, from the
-  command's black-box view of the slice, which drops the via pads under them. The own measure
-  `checks/extra_drc/min_area_markers` finds 0.1449 um2 of Metal3 at each against 0.144. The other
-  two parts (the latch-up rules LU.c and LU.c1, and the deck's remaining rules) run in flat mode on
-  one core each and did not end in four runs of 3 h 36 min, 4 h 41 min, 4 h 50 min and over 3 h 40 min; their time
-  grows much faster than the die's width. `make windowed-extra` runs the kit's whole extra deck on
-  23 overlapping strips of the top instead, and counts no marker. Both are `tool:` rows in
-  `signoff/pending` (`runs/extra_rules.rst`).
-- Mutant survivors: four of the slice's 30 and two of its 20 control mutants, and three of 30 and four of 20 at
-  the top, each within its bar. Slice mutant 105 would change a result if a slice held a block's
-  candidates before that block's last beat, which no run did and nothing proves impossible. Top
-  mutants 94 (configuration capture) and 108 (band fill busy flag) are only partly analysed; top 7
-  and 20 change nothing at the ports. The review table lists each survivor with its effect at the
-  ports.
-- The slice's mutant draw keeps no margin (`tool:` row `psw_slice:mutants:all`). Mutant 15 only
-  clocks lane 1's accumulators after their sums are read, and counts only once the command's proof
-  shows that it changes no output. That proof runs under a fixed limit of 20 s of CPU time and
-  took 12.6 to 18 s here. In CI at 3e47a7b and on a clean checkout of 583be24 it did not end, and
-  the draw caught 25 of 30 against 26. The other four survivors change nothing at the ports in any
-  use that the interface allows, so no test can add a catch. An own proof did not end in 45
-  minutes. `make mutant-lockstep` stands in: the bench with a mutated copy beside each slice shows
-  no output difference in 3,350,020 samples, which covers the bench's inputs only (Testbench,
-  mutants and coverage, section The proof of slice mutant 15).
+  10,000 cells, and the slice's whole run passes with them. On R13 seven of the top's nine parts
+  ended, marking only M3.d twice at slice wire ends, from the command's black-box view of the
+  slice (`checks/extra_drc/min_area_markers` measures 0.1449 um2 of Metal3 at each against 0.144),
+  and the other two did not end in four runs of over 3 h 36 min. `make windowed-extra` runs the
+  kit's whole extra deck on 23 overlapping strips of the top instead. Both are `tool:` rows in
+  `signoff/pending` (`runs/extra_rules.rst`). Neither has been run again on R14.
+- The slice's mutant draw of release 1.1 reached its bar only when the command's proof of one
+  mutant ended within its fixed CPU-time limit (`tool:` row `psw_slice:mutants:all`, with `make
+  mutant-lockstep` standing in). On the gated RTL the same change is mutant 17, proved equivalent
+  in 4.3 s, and the draw catches 27 of 30, so it passes with a survivor to spare even without that
+  proof. The command says that nothing fails under the row, so the row is removed; `make
+  mutant-lockstep` still runs in `make test` and passes on the gated RTL.
+- The top's draw on the gated RTL catches 26 of 30, exactly its bar. Survivor 25 holds the gate of
+  the BIST control's run counter open, which only makes the counter count while it is not read;
+  the command's prover did not decide it.
+- Mutant survivors not excluded, each listed with the run that would catch it in
+  `signoff/pending` (rows `testbench:*`): slice 105 of release 1.1 (104 of release 1.2's draw), top
+  94 and 108 of release 1.1 (108 is 107 of release 1.2's draw), and top 3 of release 1.2's draw, a
+  bit of a SAD in the coarse ranking, which the testbench cannot see because it compares only the
+  results. The review table gives every survivor's effect at the ports.
+- The testbench never stalls `cand_*` or `wreq_*` at a slice (`runs/bench_and_mutants.rst`), so a
+  change of a slice port's handshake is covered only by a proof. For release 1.2 the unit proofs of
+  `make gating-equiv` cover every changed skid buffer and port unit (review item R4-1).
+- `make gating-equiv` proves 17 of its 33 units by property-directed reachability on a miter of
+  the two RTLs, where the equivalence checker gave no answer or, for five units whose gates open in
+  reset, released the reset at an edge that no core reset in the design uses. Outputs that a gate
+  now keeps while their valid is low are compared only under that valid, and five reader proofs
+  show that their readers take them only then.
 - The top's own sign-off runs the testbench without the slice monitors, since they would reach
-  inside its design. The same runs with the monitors pass in the slice's sign-off on the harness,
-  which `make slice-harness-check` holds equal to the top's RTL.
-- The top's global route ends 1,461 tracks over the router's adjusted capacity, all on edges that
-  still had free tracks, and detailed routing ended with no violation.
+  inside its design. The same runs with the monitors pass in the slice's sign-off on the harness.
+- The bench runs take 64 to 71 s in all against the command's note of 40 s, which makes the
+  gate-level and mutant runs slow.
 
-### RTL freeze
+### Release 1.1
 
-The RTL is frozen. It was last changed in commit 90acd00, and no run since called for an RTL
-change. From here on an RTL change needs a reason from a report, a review or a failing test,
-written in its commit.
+Release 1.1 (commit d8674d1, layout R13) stays buildable from its commit in a checkout of its own:
+`git worktree add ../narita-psw-1.1 d8674d1`, then `make signoff` and `make release RUN=R13` there.
+Its runs are recorded in `runs/release_1_1.rst`.
+
+### RTL changes
+
+The RTL of release 1.1 was frozen at commit 90acd00. Release 1.2 changes it in commits f0d9533,
+8d91b5f and 5da559e, each with its reason from the power breakdown, a proof or a failing run.
+From here on an RTL change needs such a reason, written in its commit.
 
 ## Documents
 
@@ -131,6 +162,8 @@ written in its commit.
   `doc/scan_chains/`.
 - `doc/slice_budgets.rst`: the slice port budgets against the top's shares in all four placements.
 - `doc/design_review.rst`: the review findings and the tests or runs that cover them.
+- `runs/power_recovery.rst`: release 1.2, from the power breakdown of release 1.1 to the gated
+  layout R14.
 - `runs/README.rst`: the table of layout runs and the records of the runs that decided something,
   with the sign-off command's lines from CI in `runs/signoff_excerpts.rst`.
 
@@ -149,11 +182,13 @@ SIGNOFF PASS counts as signed off.
 | `make bench-sim` | every testbench run in the four-state simulator, on the top and on the slice harness with its monitors |
 | `make monitor-faults` | 23 faults in the slice monitors' view, each of which must fail its run with its own check's message |
 | `make slice-harness`, `make slice-harness-check` | the slice harness of the testbench, generated from the top's RTL, and the CI check that the committed one equals it |
-| `make mutant-lockstep`, `make mutant-lockstep-fault` | the bench with a copy of each slice that carries slice mutant 15, every output compared at both clock edges (stand-in for the `tool:` row of the slice's mutant draw), and its bad input |
+| `make mutant-lockstep`, `make mutant-lockstep-fault` | the bench with a copy of each slice that carries slice mutant 15, every output compared at both clock edges (in release 1.1 the stand-in for the slice mutant draw's `tool:` row), and its bad input |
 | `make model` | the Murphi models of the window fetch protocol (needs Debian's `rumur`) |
 | `make handoff` | clock tree, routing, ECO (with the clock trims), fill and GDS of both levels, the slice's LEF, Liberty per corner, netlists and SPEF |
 | `make signoff` | both levels to GDS, then a whole `signoff run` of the slice and of the top, then `make checks` |
-| `make checks` | the own checks: `scan-shift`, `four-state`, `flat-timing` and `targets` (each also a target of its own) |
+| `make checks` | the own checks: `scan-shift`, `four-state`, `flat-timing`, `targets`, `mutant-lockstep` and `gating-equiv` (each also a target of its own) |
+| `make gating-equiv`, `make gating-equiv-fault` | every clock-gated unit proved equal to its release 1.1 RTL (commit d8674d1, read from the repository's history) with `test_mode` at 0, and three planted faults that must each give a difference |
+| `make power-breakdown` | the workload power of both levels by unit, kind and measure, from the last whole sign-off runs |
 | `make drc-extra` | the top's DRC with the kit's extra rules, which its whole run leaves out as at a release (two of its parts do not end on the whole die within a session), then the own measure of its minimum-area markers inside the slices (`runs/extra_rules.rst`) |
 | `make windowed-extra` | the kit's whole extra DRC deck on 23 overlapping strips of the top, eight at a time (about an hour), standing in for the two parts of `make drc-extra` that do not end on the whole die |
 | `make check-faults` | each own check on a bad input, which it must fail |

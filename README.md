@@ -18,8 +18,9 @@ levels by layer pair are in `doc/images/`.
 ## State
 
 This is **release 1.2**, the release 1.1 design with clock gating, at commit 5c0b290 for the
-design, constraints and sign-off configuration. It is **not signed off yet**: the slice's whole `signoff run` on the release's layout ends SIGNOFF PASS, and
-the top's whole run and both release runs are still to run on it (Open items).
+design, constraints and sign-off configuration. It is **not signed off yet**: the slice's whole
+`signoff run` on the release's layout ends SIGNOFF PASS, and the top's whole run and both release
+runs are still to run on it (Open items). Until then release 1.1 is the signed-off release.
 
 The layout is run R14: both levels routed to GDS at 8.70 ns, in an outline solved again from the
 gated design's routed areas (slice 1,087.68 x 1,546.02 um, die 4,472.64 x 2,236.32 um), built by

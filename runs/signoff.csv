@@ -2,31 +2,31 @@ name,figure,value
 narita_psw,bench_bist_cycles,20489
 narita_psw,bench_cycles_per_block,221.5
 narita_psw,bench_slice_cycles_per_block,888.7
-narita_psw,cell_area_um2,1.0203e+06
-narita_psw,core_area_um2,3.09879e+06
-narita_psw,die_area_um2,1.01877e+07
-narita_psw,excepted_endpoints,1532
+narita_psw,cell_area_um2,958328
+narita_psw,core_area_um2,2.98604e+06
+narita_psw,die_area_um2,1.00023e+07
+narita_psw,excepted_endpoints,1892
 narita_psw,exceptions,8
-narita_psw,hold_slack_ns,0.023322
+narita_psw,hold_slack_ns,0.079301
 narita_psw,max_delays_ns,8.7
 narita_psw,period_ns,8.7
-narita_psw,power_mw,174.806
-narita_psw,setup_slack_ns,0.088471
-narita_psw,synth_cells,44168
-narita_psw,timed_endpoints,66227
-narita_psw,wire_length_um,6.04488e+06
+narita_psw,power_mw,129.052
+narita_psw,setup_slack_ns,0.842251
+narita_psw,synth_cells,34632
+narita_psw,timed_endpoints,66489
+narita_psw,wire_length_um,5.46631e+06
 psw_slice,bench_bist_cycles,20489
 psw_slice,bench_cycles_per_block,221.5
 psw_slice,bench_slice_cycles_per_block,888.7
-psw_slice,cell_area_um2,551124
+psw_slice,cell_area_um2,551844
 psw_slice,core_area_um2,1.65858e+06
 psw_slice,die_area_um2,1.68158e+06
 psw_slice,excepted_endpoints,0
 psw_slice,exceptions,4
-psw_slice,hold_slack_ns,0.042437
+psw_slice,hold_slack_ns,0.048463
 psw_slice,period_ns,8.7
-psw_slice,power_mw,19.9854
-psw_slice,setup_slack_ns,1.01638
+psw_slice,power_mw,20
+psw_slice,setup_slack_ns,1.0163
 psw_slice,synth_cells,21866
 psw_slice,timed_endpoints,37508
-psw_slice,wire_length_um,2.11966e+06
+psw_slice,wire_length_um,2.11988e+06

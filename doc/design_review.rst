@@ -310,7 +310,11 @@ and a sixth item carries a known gap of the testbench into the release.
      - Port registers stay within the port skew limit of their level's mean at both corners, the
        slice budget document is made again from the R14 top in all four placements, and flat
        timing closes in every mode.
-     - Sign-off port skew, ``doc/slice_budgets.rst`` and ``make flat-timing`` on R14 (passed)
+     - Sign-off port skew and ``make flat-timing`` on R14 (passed). ``doc/slice_budgets.rst`` on
+       R14: every budget holds on the placed top, and on the routed top every one but
+       ``bist_start``, whose share at ``u_slice2`` is 0.940 ns against its 0.9 ns (open). That path
+       has 6.28 ns of slack in flat timing, since the slice registers the pin directly; the budget
+       can grow to 1.0 ns only with a new slice sign-off.
    * - PR-5
      - ``psw_pipe_reg`` loads its skid on an input transfer during a stall and its output when the
        stall ends, so an enable on one side's transfer loses or repeats a word. The testbench never
@@ -441,9 +445,9 @@ state that it changes.
 Release 1.2 draws
 -----------------
 
-The draws on the gated RTL differ from release 1.1's, because the RTL changed. The slice's are those
-of its whole run on R14 at commit bdd98e1 (27 of 30 and 17 of 20), the top's those of CI at the same
-commit (26 of 30 and 17 of 20). Survivors that repeat a release 1.1 survivor's change keep its
+The draws on the gated RTL differ from release 1.1's, because the RTL changed. They are those of
+both levels' whole runs on R14 at commit 20ec043: slice 27 of 30 and 17 of 20, top 26 of 30 and 17
+of 20, with the same survivors as the slice's whole run and CI's top draw at commit bdd98e1. Survivors that repeat a release 1.1 survivor's change keep its
 analysis above.
 
 .. list-table::

@@ -98,7 +98,7 @@ Record                           Decision
 ``dr10_slice_congestion.rst``    global-route congestion and corridor use of the placed slice
 ``bench_and_mutants.rst``        testbench figures, mutants and coverage at both levels
 ``bist_enable_rule.rst``         the macros' enable rule as an assertion, shown failing once
-``signoff_excerpts.rst``         the sign-off command's lines from CI's test command
+``signoff_excerpts.rst``         the sign-off command's lines: R14's whole and release runs, and CI
 ``first_route.rst``              the first clock trees, routing and GDS, and the first whole runs
 ``first_full_pass.rst``          run R12: flow fixes from R11's runs, whole runs and own checks
 ``closure.rst``                  run R13: outline at 52% routed, budgets, clock trims, spares
@@ -107,4 +107,6 @@ Record                           Decision
 ``extra_rules.rst``              the top's DRC with the kit's extra rules, its stand-ins, and antenna
                                  rules across the slice's edge
 ``power_recovery.rst``           release 1.2: power breakdown, clock gating, proofs and run R14
+``release_1_2.rst``              release 1.2: whole and release runs, own checks, clean checkout
+``worst_paths.rst``              worst paths of both levels' R14 whole runs (generated)
 ================================ ==================================================================

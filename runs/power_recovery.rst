@@ -214,44 +214,46 @@ and the strips. Its top routed 968,726 um2 of cells, 52.6% of the band, and band
 outline, since its whole run had begun, and the top's west and east margins grew in whole sites
 to 16.32 um until the band held R14e's cells at 52%. The ECO now also gives an SRAM clock that comes
 out more than its tolerance early a buffer ahead of its clock pins, which it did for band macros 1
-and 3 in R14. The top of R14 was built against R14e's slice, which the changed flow scripts would
-build again unchanged only if no macro trim fires in the slice, which was not checked.
+and 3 in R14. The top of R14 was built against R14e's slice. A clean build of commit 20ec043 (``make
+handoff THREADS=4`` in a new clone, 25 December) gave both routed DEFs byte for byte those of R14,
+so the committed flow builds R14 as it stands.
 
 Sign-off and result
 -------------------
 
-The slice's whole run with ``--record`` on R14 at commit bdd98e1 (routed DEF ``32fa3de3``) ends
-``SIGNOFF PASS psw_slice: 29 passed``, with setup +1.016 ns, hold +0.042 ns, the mutant draws at 27
-of 30 and 17 of 20, and the gate-level runs passing from zero, ones and three random starts. At the
-top, ``--only electrical,slack`` on R14 passes with setup +0.842 ns and hold +0.079 ns.
+A first whole run of the top and a first release run of the slice, at commit bdd98e1, read their
+GDS files while a ``make`` of the pictures merged them again from the same DEFs, and both failed
+LVS on it (``486067 shapes of the database are missing from the GDS``). The top's run also failed
+its crossings check on an entry for scan paths from the ring into the slices, which R14's chains
+no longer have and which is removed (commit 5c0b290). No ``make`` may run in ``build/`` while a
+sign-off run reads it.
 
-A first whole run of the top and a first release run of the slice read their GDS files while a
-``make`` of the pictures merged them again from the same DEFs, and both failed LVS on it
-(``486067 shapes of the database are missing from the GDS``). The top's run also failed its
-crossings check on an entry for scan paths from the ring into the slices, which R14's chains no
-longer have and which is removed. The slice's whole run is repeated on the merged GDS, because the
-top's levels check wants the slice's run on the same file; the top's whole run and both release
-runs follow it. No ``make`` may run in ``build/`` while a sign-off run reads it.
-
-The top's power check alone, from a scratch copy of its configuration in which each slice counts
-at the slice run's 19.985 mW, gives the release's energy (mW, and nJ for the energy):
+The runs of record read R14 from commit 20ec043 on 25 December, with no ``make`` in ``build/``
+meanwhile: the slice's whole run with ``--record`` and its release run side by side, then the top's
+whole run with ``--record`` and its release run. All four end SIGNOFF PASS (``release_1_2.rst``).
+The figures (mW, and nJ for the energy) are those of the whole runs:
 
 =================================  ==========  ==========  ==========  ==========
 Figure                             Slice R13   Slice R14   Top R13     Top R14
 =================================  ==========  ==========  ==========  ==========
-clock                              5.461       4.362       16.813      10.373
+clock                              5.461       4.371       16.813      10.373
 sequential                         13.280      9.633       40.602      21.493
-combinational                      4.143       4.198       14.130      12.618
-macro                              1.788       1.793       103.260     84.508
+combinational                      4.143       4.203       14.130      12.618
+macro                              1.788       1.793       103.260     84.569
 leakage                            0.008       0.008       0.015       0.014
-``power_mw``                       24.673      19.985      174.806     128.992
-top's own cells and band macros                            76.114      49.050
-``workload_energy_nj``             17,784.8    14,405.9    126,003.9   92,980.2
+``power_mw``                       24.673      20.000      174.806     129.052
+top's own cells and band macros                            76.114      49.052
+``workload_energy_nj``             17,784.8    14,416.5    126,003.9   93,023.6
 =================================  ==========  ==========  ==========  ==========
 
 The whole block spends 26.2% less energy on the workload, against the 10% of the target, and the
-cycle counts are unchanged. The measured cut of 45.8 mW is 80% of the 57 mW of upper estimates,
-although the allocator's queue and held rectangles, the slice's window request and result buffers
-and four registers of the ``test_mode`` run went back on the free clock. The clock tree fell from
-16.8 to 10.4 mW at the top and from 5.5 to 4.4 mW in a slice, and the flops from 40.6 to 21.5 mW
-and from 13.3 to 9.6 mW.
+cycle counts are unchanged; the top's goals check passes the energy goal and the three cycle-count
+goals. The measured cut of 45.8 mW is 80% of the 57 mW of upper estimates, although the
+allocator's queue and held rectangles, the slice's window request and result buffers and four
+registers of the ``test_mode`` run went back on the free clock. The clock tree fell from 16.8 to
+10.4 mW at the top and from 5.5 to 4.4 mW in a slice, and the flops from 40.6 to 21.5 mW and from
+13.3 to 9.6 mW.
+
+One attempt reached the target, so no second or third was needed. A scratch power check of the
+top the day before, with each slice at 19.985 mW from an earlier slice run, had given 128.992 mW
+and 92,980.2 nJ; the figures above replace it.

@@ -1,53 +1,53 @@
 Sign-off excerpts
 =================
 
-Whole runs of run R13
+Whole runs of run R14
 ---------------------
 
-These are the summaries of the whole ``signoff run``\ s of both levels on run R13 (layout of commit
-c1614be, configuration of commit 7b14836), each with ``--record``. Notes are left out.
+These are the summaries of the whole ``signoff run``\ s of both levels on run R14 (release 1.2,
+commit 20ec043, 25 December), each with ``--record``. Notes are left out, and the figures line is
+cut at 200 characters.
 
 psw_slice:
 
 .. code-block:: text
 
-   N/A   rebuilt      no [[rebuilt]] view is listed
-   PASS  lock         2 of 2 items passed, 0 s
    N/A   frozen       the configuration freezes nothing
-   PASS  design       14 of 14 items passed, 1 s
-   PASS  size         2 of 2 items passed, 2 s
-   PASS  structure    7 of 7 items passed, 8 s
-   PASS  crossings    6 of 6 items passed, 24 s
-   PASS  antenna      1 of 1 items passed, 27 s
-   PASS  grid         7 of 7 items passed, 30 s
-   PASS  parasitics   3 of 3 items passed, 68 s
-   PASS  corners      15 of 15 items passed, 70 s
-   PASS  electrical   28 of 28 items passed, 72 s
-   PASS  slack        63 of 63 items passed, 73 s
-   PASS  equiv        6 of 6 items passed, 91 s
-   PASS  constrained  26 of 26 items passed, 102 s
-   PASS  exceptions   3 of 3 items passed, 102 s
-   PASS  clocks       15 of 15 items passed, 102 s
-   PASS  sdc          29 of 29 items passed, 102 s
-   PASS  placement    3 of 3 items passed, 126 s
-   PASS  bench        13 of 13 items passed, 130 s
-   PASS  macros       11 of 11 items passed, 135 s
-   PASS  coverage     3 of 3 items passed, 173 s
-   PASS  lvs          11 of 11 items passed, 183 s
-   PASS  power        3 of 3 items passed, 185 s
-   PASS  routing      6 of 6 items passed, 201 s
-   PASS  rtl          6 of 6 items passed, 254 s
-   PASS  ir           2 of 2 items passed, 292 s
-   PASS  gatesim      20 of 20 items passed, 300 s
-   OPEN  mutants      1 of 2 items passed, 550 s
-           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside); see build/signoff/psw_slice/mutants/mutants.csv [open: 25 of 30 caught (83%, bar 85%). The five sur
-   PASS  drc          3 of 3 items passed, 1102 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  structure    7 of 7 items passed, 43 s
+   PASS  grid         7 of 7 items passed, 221 s
+   PASS  equiv        6 of 6 items passed, 222 s
+   PASS  antenna      1 of 1 items passed, 267 s
+   PASS  placement    3 of 3 items passed, 270 s
+   PASS  crossings    6 of 6 items passed, 434 s
+   PASS  electrical   28 of 28 items passed, 443 s
+   PASS  parasitics   3 of 3 items passed, 444 s
+   PASS  slack        63 of 63 items passed, 447 s
+   PASS  corners      15 of 15 items passed, 449 s
+   PASS  bench        13 of 13 items passed, 806 s
+   PASS  exceptions   3 of 3 items passed, 835 s
+   PASS  constrained  26 of 26 items passed, 835 s
+   PASS  clocks       15 of 15 items passed, 836 s
+   PASS  sdc          29 of 29 items passed, 838 s
+   PASS  lvs          11 of 11 items passed, 845 s
+   PASS  routing      6 of 6 items passed, 1154 s
+   PASS  coverage     3 of 3 items passed, 1317 s
+   PASS  macros       11 of 11 items passed, 1318 s
+   PASS  rtl          6 of 6 items passed, 1650 s
+   PASS  power        3 of 3 items passed, 1708 s
+   PASS  gatesim      20 of 20 items passed, 1780 s
+   PASS  ir           2 of 2 items passed, 1915 s
+   PASS  mutants      2 of 2 items passed, 2840 s
+   PASS  drc          3 of 3 items passed, 5097 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        2 of 2 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       15 figures were written to runs/signoff.csv, not compared
-   figures: bench_cycles_per_block=221.5 bench_slice_cycles_per_block=888.7 bench_bist_cycles=20489 synth_cells=22327 die_area_um2=1.7065e+06 core_area_um2=1.6834e+06 cell_area_um2=5.5283e+05 wire_length
-   SIGNOFF OPEN psw_slice (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+   figures: bench_cycles_per_block=221.5 bench_slice_cycles_per_block=888.7 bench_bist_cycles=20489 synth_cells=21866 die_area_um2=1.6816e+06 core_area_um2=1.6586e+06 cell_area_um2=5.5184e+05 wire_length
+   SIGNOFF PASS psw_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 narita_psw:
 
@@ -55,41 +55,128 @@ narita_psw:
 
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  design       14 of 14 items passed, 1 s
-   PASS  size         2 of 2 items passed, 5 s
-   PASS  structure    7 of 7 items passed, 17 s
-   PASS  bench        14 of 14 items passed, 77 s
-   PASS  grid         7 of 7 items passed, 92 s
-   PASS  crossings    12 of 12 items passed, 94 s
-   PASS  placement    3 of 3 items passed, 98 s
-   PASS  antenna      1 of 1 items passed, 117 s
-   PASS  parasitics   3 of 3 items passed, 120 s
-   PASS  electrical   28 of 28 items passed, 123 s
-   PASS  slack        72 of 72 items passed, 126 s
-   PASS  equiv        6 of 6 items passed, 128 s
-   PASS  corners      15 of 15 items passed, 138 s
-   PASS  macros       11 of 11 items passed, 204 s
-   PASS  clocks       21 of 21 items passed, 265 s
-   PASS  constrained  26 of 26 items passed, 267 s
-   PASS  exceptions   3 of 3 items passed, 267 s
-   PASS  sdc          30 of 30 items passed, 272 s
-   PASS  gatesim      20 of 20 items passed, 326 s
-   PASS  routing      6 of 6 items passed, 355 s
-   PASS  coverage     3 of 3 items passed, 356 s
-   PASS  power        4 of 4 items passed, 384 s
-   PASS  rtl          7 of 7 items passed, 455 s
-   PASS  ir           2 of 2 items passed, 482 s
-   PASS  lvs          11 of 11 items passed, 528 s
-   PASS  drc          3 of 3 items passed, 643 s
-   PASS  mutants      2 of 2 items passed, 777 s
-   OPEN  levels       0 of 1 items passed, 0 s
-           fail psw_slice: build/signoff/psw_slice/report.json says OPEN [open: listed at the block's level]
-   PASS  goals        3 of 3 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 14 s
+   PASS  structure    7 of 7 items passed, 56 s
+   PASS  antenna      1 of 1 items passed, 266 s
+   PASS  equiv        6 of 6 items passed, 282 s
+   PASS  grid         7 of 7 items passed, 383 s
+   PASS  bench        14 of 14 items passed, 498 s
+   PASS  placement    3 of 3 items passed, 665 s
+   PASS  parasitics   3 of 3 items passed, 672 s
+   PASS  electrical   28 of 28 items passed, 674 s
+   PASS  slack        72 of 72 items passed, 688 s
+   PASS  corners      15 of 15 items passed, 698 s
+   PASS  crossings    11 of 11 items passed, 710 s
+   PASS  macros       11 of 11 items passed, 779 s
+   PASS  routing      6 of 6 items passed, 1167 s
+   PASS  coverage     3 of 3 items passed, 1184 s
+   PASS  power        4 of 4 items passed, 1233 s
+   PASS  gatesim      20 of 20 items passed, 1242 s
+   PASS  exceptions   3 of 3 items passed, 1336 s
+   PASS  constrained  26 of 26 items passed, 1338 s
+   PASS  clocks       21 of 21 items passed, 1338 s
+   PASS  sdc          30 of 30 items passed, 1339 s
+   PASS  rtl          7 of 7 items passed, 1374 s
+   PASS  ir           2 of 2 items passed, 1493 s
+   PASS  lvs          11 of 11 items passed, 2168 s
+   PASS  drc          3 of 3 items passed, 2206 s
+   PASS  mutants      2 of 2 items passed, 2398 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        10 of 10 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       16 figures were written to runs/signoff.csv, not compared
-   figures: bench_cycles_per_block=221.5 bench_slice_cycles_per_block=888.7 bench_bist_cycles=20489 synth_cells=44168 die_area_um2=1.0188e+07 core_area_um2=3.0988e+06 cell_area_um2=1.0203e+06 wire_length
-   SIGNOFF OPEN narita_psw (not signed off): 29 passed; open: levels; not applicable: frozen, rebuilt, faults, record
+   figures: bench_cycles_per_block=221.5 bench_slice_cycles_per_block=888.7 bench_bist_cycles=20489 synth_cells=34632 die_area_um2=1.0002e+07 core_area_um2=2.986e+06 cell_area_um2=9.5833e+05 wire_length_
+   SIGNOFF PASS narita_psw: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Release runs of run R14
+-----------------------
+
+The ``--release`` runs of both levels on the same layout and commit, the slice's beside its whole
+run and the top's beside its own.
+
+psw_slice:
+
+.. code-block:: text
+
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 8 s
+   PASS  structure    7 of 7 items passed, 39 s
+   PASS  antenna      1 of 1 items passed, 99 s
+   PASS  equiv        6 of 6 items passed, 212 s
+   PASS  placement    3 of 3 items passed, 213 s
+   PASS  crossings    6 of 6 items passed, 223 s
+   PASS  grid         7 of 7 items passed, 387 s
+   PASS  electrical   28 of 28 items passed, 435 s
+   PASS  parasitics   3 of 3 items passed, 436 s
+   PASS  slack        63 of 63 items passed, 438 s
+   PASS  corners      15 of 15 items passed, 440 s
+   PASS  bench        13 of 13 items passed, 516 s
+   PASS  lvs          11 of 11 items passed, 942 s
+   PASS  exceptions   3 of 3 items passed, 996 s
+   PASS  constrained  26 of 26 items passed, 997 s
+   PASS  clocks       15 of 15 items passed, 997 s
+   PASS  sdc          29 of 29 items passed, 998 s
+   PASS  routing      6 of 6 items passed, 1006 s
+   PASS  macros       11 of 11 items passed, 1019 s
+   PASS  coverage     3 of 3 items passed, 1075 s
+   PASS  power        3 of 3 items passed, 1094 s
+   PASS  rtl          6 of 6 items passed, 1241 s
+   PASS  gatesim      20 of 20 items passed, 1310 s
+   PASS  drc          3 of 3 items passed, 1397 s
+   PASS  ir           2 of 2 items passed, 1398 s
+   PASS  mutants      2 of 2 items passed, 1915 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   figures: bench_cycles_per_block=221.5 bench_slice_cycles_per_block=888.7 bench_bist_cycles=20489 synth_cells=21866 die_area_um2=1.6816e+06 core_area_um2=1.6586e+06 cell_area_um2=5.5184e+05 wire_length
+   SIGNOFF PASS psw_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+narita_psw:
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  size         2 of 2 items passed, 14 s
+   PASS  structure    7 of 7 items passed, 47 s
+   PASS  placement    3 of 3 items passed, 191 s
+   PASS  equiv        6 of 6 items passed, 234 s
+   PASS  grid         7 of 7 items passed, 300 s
+   PASS  antenna      1 of 1 items passed, 306 s
+   PASS  crossings    11 of 11 items passed, 341 s
+   PASS  bench        14 of 14 items passed, 533 s
+   PASS  coverage     3 of 3 items passed, 726 s
+   PASS  parasitics   3 of 3 items passed, 947 s
+   PASS  electrical   28 of 28 items passed, 1006 s
+   PASS  slack        72 of 72 items passed, 1043 s
+   PASS  corners      15 of 15 items passed, 1080 s
+   PASS  macros       11 of 11 items passed, 1127 s
+   PASS  power        4 of 4 items passed, 1232 s
+   PASS  exceptions   3 of 3 items passed, 1268 s
+   PASS  constrained  26 of 26 items passed, 1269 s
+   PASS  clocks       21 of 21 items passed, 1269 s
+   PASS  sdc          30 of 30 items passed, 1271 s
+   PASS  rtl          7 of 7 items passed, 1329 s
+   PASS  gatesim      20 of 20 items passed, 1345 s
+   PASS  ir           2 of 2 items passed, 1534 s
+   PASS  routing      6 of 6 items passed, 1676 s
+   PASS  lvs          11 of 11 items passed, 2132 s
+   PASS  drc          3 of 3 items passed, 2149 s
+   PASS  mutants      2 of 2 items passed, 2485 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   figures: bench_cycles_per_block=221.5 bench_slice_cycles_per_block=888.7 bench_bist_cycles=20489 synth_cells=34632 die_area_um2=1.0002e+07 core_area_um2=2.986e+06 cell_area_um2=9.5833e+05 wire_length_
+   SIGNOFF PASS narita_psw: 31 passed; not applicable: frozen, rebuilt, faults
 
 CI
 --

@@ -18,72 +18,75 @@ levels by layer pair are in `doc/images/`.
 ## State
 
 This is **release 1.2**, the release 1.1 design with clock gating, at commit 5c0b290 for the
-design, constraints and sign-off configuration. It is **not signed off yet**: the slice's whole
-`signoff run` on the release's layout ends SIGNOFF PASS, and the top's whole run and both release
-runs are still to run on it (Open items). Until then release 1.1 is the signed-off release.
+design, constraints and sign-off configuration; later commits change only records. It is **signed
+off**: the whole and the release `signoff run` of both levels on its layout end SIGNOFF PASS, and
+the top's workload energy meets its goal of 10% below release 1.1 with 26.2% (`runs/release_1_2.rst`).
 
 The layout is run R14: both levels routed to GDS at 8.70 ns, in an outline solved again from the
 gated design's routed areas (slice 1,087.68 x 1,546.02 um, die 4,472.64 x 2,236.32 um), built by
-`make handoff`. The power breakdown of release 1.1, the gated groups, the proofs, the layout runs
-and the findings on the way are recorded in `runs/power_recovery.rst`.
+`make handoff` (routed DEFs `32fa3de3...` for the slice and `153dd5dd...` for the top). The power
+breakdown of release 1.1, the gated groups, the proofs, the layout runs and the findings on the way
+are recorded in `runs/power_recovery.rst`.
 
 ```
 SIGNOFF PASS psw_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+SIGNOFF PASS psw_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+SIGNOFF PASS narita_psw: 30 passed; not applicable: frozen, rebuilt, faults, record
+SIGNOFF PASS narita_psw: 31 passed; not applicable: frozen, rebuilt, faults
 ```
 
-That line is the slice's whole run with `--record` on R14 at commit bdd98e1 (routed DEF
-`32fa3de3`). At the top, the sign-off command's electrical and slack checks pass on R14
-(`--only electrical,slack`), and its power check gives the figure below (`--only power`).
+Those are the whole runs with `--record` and the `--release` runs of the slice and the top on R14,
+from commit 20ec043 on 25 December (sign-off command 1.6d). Their summaries and both levels' worst
+paths are in `runs/signoff_excerpts.rst` and `runs/worst_paths.rst`.
 
 ### Power on the workload
 
 Release 1.2 spends 26.2% less energy on the testbench's workload than release 1.1, against the 10%
 that the target asks for and the goal of at most 113,403.5 nJ in `signoff/narita_psw.toml`. Every
 column comes from the same sign-off command (1.6d) on the same workload of 720,821.1 ns, at the
-typical corner. R13's are its whole runs. R14's slice column is the slice's whole run, and R14's
-top column the top's power check alone (`--only power`, from a scratch copy of the top's
-configuration that gives each slice the slice run's 19.985 mW, since the slice's report was being
-written again); the top's whole run has not given its figure yet. `make power-breakdown` breaks the
-figures down by unit (`runs/power_recovery.rst`).
+typical corner: R13's from release 1.1's whole runs, R14's from release 1.2's. `make
+power-breakdown` breaks the figures down by unit (`runs/power_recovery.rst`).
 
 | Power on the workload (mW) | Slice, R13 | Slice, R14 | Top, R13 | Top, R14 |
 |---|---|---|---|---|
-| clock | 5.461 | 4.362 | 16.813 | 10.373 |
+| clock | 5.461 | 4.371 | 16.813 | 10.373 |
 | sequential | 13.280 | 9.633 | 40.602 | 21.493 |
-| combinational | 4.143 | 4.198 | 14.130 | 12.618 |
-| macro (top: four slices and the band macros) | 1.788 | 1.793 | 103.260 | 84.508 |
+| combinational | 4.143 | 4.203 | 14.130 | 12.618 |
+| macro (top: four slices and the band macros) | 1.788 | 1.793 | 103.260 | 84.569 |
 | leakage | 0.008 | 0.008 | 0.015 | 0.014 |
-| total (`power_mw`) | 24.673 | 19.985 | 174.806 | 128.992 |
-| top's own cells and band macros | | | 76.114 | 49.050 |
-| `workload_energy_nj` | 17,784.8 | 14,405.9 | 126,003.9 | 92,980.2 |
-| change of energy | | -19.0% | | -26.2% |
+| total (`power_mw`) | 24.673 | 20.000 | 174.806 | 129.052 |
+| top's own cells and band macros | | | 76.114 | 49.052 |
+| `workload_energy_nj` | 17,784.8 | 14,416.5 | 126,003.9 | 93,023.6 |
+| change of energy | | -18.9% | | -26.2% |
 
 The bench's cycle counts are unchanged: 221.5 cycles a block, 888.7 slice cycles a block and
 20,489 BIST cycles, each within the goals of 2% around release 1.1's that `signoff/narita_psw.toml`
-now holds beside the energy goal.
+holds beside the energy goal.
 
 ### Targets
 
 | Target (specification) | Measured (run R14) | Source |
 |---|---|---|
-| Core clock 8.70 ns, func and bist, slow corner (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | sign-off setup slack +1.016 ns (slice), +0.842 ns (top, with the slice's views) | slice whole run, top `--only electrical,slack` |
-| Hold at the fast corner, 50 ps uncertainty | +0.042 ns (slice), +0.079 ns (top) | the same runs |
-| Flat timing across both levels in every mode | not judged on R14 yet: the check reads the top's whole run | `make flat-timing` |
+| Core clock 8.70 ns, func and bist, slow corner (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | sign-off setup slack +1.016 ns (slice), +0.842 ns (top, with the slice's views) | whole runs |
+| Hold at the fast corner, 50 ps uncertainty | +0.048 ns (slice), +0.079 ns (top) | whole runs |
+| Flat timing across both levels in every mode | setup +0.695 ns (func and bist, slow) and +11.066 ns (shift), hold +0.066 ns (fast), no failing endpoint in any mode at either corner; worst path inside the allocator, from its request level to its row address | `make flat-timing`, on copies of both whole runs |
 | Throughput, one block per 460 cycles | 221.5 cycles per block, at 64-cycle AXI latency | bench run `workload` |
 | Slice chain, 1,840 cycles per block | 888.7 cycles | bench run `workload` |
-| BIST under 50,000 cycles, pass/fail per macro over the ring | 20,489 cycles; the slice's gate-level runs pass from zero, ones and three random starts | bench run `bist`, slice gatesim |
+| BIST under 50,000 cycles, pass/fail per macro over the ring | 20,489 cycles; the gate-level runs of both levels pass | bench run `bist`, gatesim of both whole runs |
 | Utilization 52% at both levels, as routed | 52.4% (slice), 51.6% (band); 50.7% and 48.6% placed | `make targets` |
 | Outline twice as wide as tall, one slice outline placed four times; die goals 10.3 and 1.73 mm2 | die 4,472.64 x 2,236.32 um (10.00 mm2), slice 1,087.68 x 1,546.02 um (1.68 mm2), four R0 placements | `make targets` |
 | Channels between slices at most 30 um | 29.76 um | `make targets` |
 | Every SRAM clocked 0.6 ns ahead of its registers, within 0.1 ns | -0.529 to -0.700 ns at the slow corner, all 20 macros | `make targets` |
 | No BIST or scan cell between a macro pin and its register; read data registered in the access cycle | every input of the 20 macros from a flop through buffers only, every read bit straight to its register | `make targets` |
-| Static IR drop 3% (1.5% per level) | 0.043% in the slice | slice whole run |
-| Scan: 16 boundary chains within 10% | 1,745 to 1,749 flops each, traced in the routed netlists | `make targets` |
+| Static IR drop 3% (1.5% per level) | 0.043% (slice), 0.435% (top) | whole runs |
+| Scan: 16 boundary chains within 10% | 1,745 to 1,749 flops each, traced in the routed netlists and shifted in simulation | `make targets`, `make scan-shift` |
 | Slice clock balance at the top | each slice's register mean within the top's register spread at both corners, -0.121 to -0.056 ns (slow) and -0.020 to -0.003 ns (fast) from the top's mean | `make targets` |
+| Workload energy at least 10% below release 1.1's 126,003.9 nJ | 93,023.6 nJ, 26.2% below | top's whole run, goal in `signoff/narita_psw.toml` |
 | Coverage 90% of lines and branches, in CI | 99.65% and 99.13% (slice), 99.56% and 99.10% (top) | sign-off coverage |
-| Size, about 16,000 cells a slice and 15,000 in the top (79,000 in all) | 21,866 a slice and 34,640 in the top at synthesis; as routed 29,276 and 51,224, 168,328 in all | sign-off size, `runs/cell_counts.rst` |
-| Mutant draws on the gated RTL | slice 27 of 30 and 17 of 20, top 26 of 30 and 17 of 20, against bars of 26 and 14 | slice whole run, CI at commit bdd98e1 |
+| Size, about 16,000 cells a slice and 15,000 in the top (79,000 in all) | 21,866 a slice and 34,632 in the top at synthesis; as routed 29,276 and 51,224, 168,328 in all | sign-off size, `runs/cell_counts.rst` |
+| Mutant draws on the gated RTL | slice 27 of 30 and 17 of 20, top 26 of 30 and 17 of 20, against bars of 26 and 14 | whole runs |
 | Every gated unit equal to release 1.1 with `test_mode` at 0 | 33 proofs | `make gating-equiv` |
+| Slice port budgets hold in all four placements | placed top: all 17 groups; routed top: 16 of 17, `bist_start` at `u_slice2` 0.940 ns against 0.9 ns (open) | `doc/slice_budgets.rst` (`make slice-budget-doc RUN=R14`) |
 
 `AD_UNITS` is 96, the value in the accepted range of 96 to 192 that brings a slice nearest its
 estimate. The gated design holds 168,328 cells as routed, about 2.1 times the requirements'
@@ -91,34 +94,21 @@ estimate of 79,000 (`runs/cell_counts.rst`).
 
 ### Open items
 
-- The top's whole `signoff run` on R14 has not ended yet. A first one began at commit bdd98e1,
-  while a `make` of the pictures merged both GDS files again; its LVS read the top's GDS in the
-  middle of that and failed, and its crossings check failed on an entry for scan paths from the
-  ring into the slices that R14's chains no longer have, which is removed. The slice's first
-  release run failed LVS the same way. The slice's whole run is being repeated on the merged GDS,
-  since the top's levels check wants it on the same file, and the top's whole run and both release
-  runs follow it. Until they end SIGNOFF PASS, release 1.2 is not signed off, and release 1.1 is
-  the signed-off one.
-- Still to run on R14 once the top's whole run has ended: `make flat-timing`, which compares its
-  endpoints with both whole runs, the slice budget document (`make slice-budget-doc RUN=R14`, which
-  reads flat timing; `doc/slice_budgets.rst` still gives R13's shares), and `make release RUN=R14`.
-  `make targets` passes on R14. `scan-shift` and `four-state` passed on the netlists of R14c, an
-  earlier build of the same RTL but for the fixes of commit 5da559e, and are to run again on R14.
-  `mutant-lockstep` passes on the release's RTL, and `gating-equiv` proves all 33 units on it.
+- The slice port budget of `bist_start` (0.9 ns) is exceeded on the routed top of R14 by 0.040 ns
+  at `u_slice2` (`doc/slice_budgets.rst`); every other budget holds in all four placements, placed
+  and routed. The whole path closes with 6.28 ns of slack in flat timing, because the slice
+  registers the pin directly. A budget of 1.0 ns would hold, but the slice constraints carry the
+  budget, so raising it means building and signing off the slice again; release 1.2 keeps 0.9 ns
+  (review item PR-4).
 - The top's DRC with the kit's extra rules (`make drc-extra`) has no verdict from the sign-off
   command. The release runs leave the extra rules out, as the command does at a release of over
   10,000 cells, and the slice's whole run passes with them. On R13 seven of the top's nine parts
   ended, marking only M3.d twice at slice wire ends, from the command's black-box view of the
   slice (`checks/extra_drc/min_area_markers` measures 0.1449 um2 of Metal3 at each against 0.144),
-  and the other two did not end in four runs of over 3 h 36 min. `make windowed-extra` runs the
-  kit's whole extra deck on 23 overlapping strips of the top instead. Both are `tool:` rows in
-  `signoff/pending` (`runs/extra_rules.rst`). Neither has been run again on R14.
-- The slice's mutant draw of release 1.1 reached its bar only when the command's proof of one
-  mutant ended within its fixed CPU-time limit (`tool:` row `psw_slice:mutants:all`, with `make
-  mutant-lockstep` standing in). On the gated RTL the same change is mutant 17, proved equivalent
-  in 4.3 s, and the draw catches 27 of 30, so it passes with a survivor to spare even without that
-  proof. The command says that nothing fails under the row, so the row is removed; `make
-  mutant-lockstep` still runs in `make test` and passes on the gated RTL.
+  and the other two did not end in four runs of over 3 h 36 min. On R14 the command's run was
+  started again (`runs/release_1_2.rst`). `make windowed-extra`
+  runs the kit's whole extra deck on 23 overlapping strips of the top instead, and passes on R14
+  with no marker counted. Both are `tool:` rows in `signoff/pending` (`runs/extra_rules.rst`).
 - The top's draw on the gated RTL catches 26 of 30, exactly its bar. Survivor 25 holds the gate of
   the BIST control's run counter open, which only makes the counter count while it is not read;
   the command's prover did not decide it.
@@ -126,10 +116,15 @@ estimate of 79,000 (`runs/cell_counts.rst`).
   `signoff/pending` (rows `testbench:*`): slice 105 of release 1.1 (104 of release 1.2's draw), top
   94 and 108 of release 1.1 (108 is 107 of release 1.2's draw), and top 3 of release 1.2's draw, a
   bit of a SAD in the coarse ranking, which the testbench cannot see because it compares only the
-  results. The review table gives every survivor's effect at the ports.
+  results. The review table gives every survivor's effect at the ports. The testbench is frozen
+  for this release, so none of these runs was added.
 - The testbench never stalls `cand_*` or `wreq_*` at a slice (`runs/bench_and_mutants.rst`), so a
   change of a slice port's handshake is covered only by a proof. For release 1.2 the unit proofs of
   `make gating-equiv` cover every changed skid buffer and port unit (review item R4-1).
+- The slice's mutant row of release 1.1 (`tool:` row `psw_slice:mutants:all`, with `make
+  mutant-lockstep` standing in) is removed: on the gated RTL the same change is mutant 17, proved
+  equivalent, and the draw catches 27 of 30, a survivor over its bar, without that proof. `make
+  mutant-lockstep` still runs in `make test` and passes on the gated RTL.
 - `make gating-equiv` proves 17 of its 33 units by property-directed reachability on a miter of
   the two RTLs, where the equivalence checker gave no answer or, for five units whose gates open in
   reset, released the reset at an edge that no core reset in the design uses. Outputs that a gate
@@ -139,6 +134,9 @@ estimate of 79,000 (`runs/cell_counts.rst`).
   inside its design. The same runs with the monitors pass in the slice's sign-off on the harness.
 - The bench runs take 64 to 71 s in all against the command's note of 40 s, which makes the
   gate-level and mutant runs slow.
+- The slice's views and the GDS merges of both levels follow their inputs' dates, not their
+  content, so in a new checkout beside an old build they are written again (the views came out
+  byte for byte the same on R14).
 
 ### Release 1.1
 
@@ -164,9 +162,9 @@ From here on an RTL change needs such a reason, written in its commit.
 - `doc/slice_budgets.rst`: the slice port budgets against the top's shares in all four placements.
 - `doc/design_review.rst`: the review findings and the tests or runs that cover them.
 - `runs/power_recovery.rst`: release 1.2, from the power breakdown of release 1.1 to the gated
-  layout R14.
+  layout R14, and `runs/release_1_2.rst`: its sign-off runs, own checks and clean-checkout repeat.
 - `runs/README.rst`: the table of layout runs and the records of the runs that decided something,
-  with the sign-off command's lines from CI in `runs/signoff_excerpts.rst`.
+  with the sign-off command's lines of R14's runs and of CI in `runs/signoff_excerpts.rst`.
 
 ## Building and testing
 
@@ -195,9 +193,9 @@ SIGNOFF PASS counts as signed off.
 | `make check-faults` | each own check on a bad input, which it must fail |
 | `make layout-pictures` | the routed pictures in `doc/images/` |
 | `make pictures` | the placement pictures in `doc/images/` |
-| `make unit-pictures PICTURE_RUN=R13` | the placement pictures by unit and the routed pictures by layer pair in `doc/images/` |
-| `make release RUN=R13` | the hand-off folder `build/release/` with every view of both levels, its manifest, and a read-back of each view |
-| `make cell-counts`, `make chain-listing`, `make slice-budget-doc RUN=R13`, `make pin-map`, `make supply-feeds` | the generated tables: cell counts, scan chain listings, the slice budget document, the pin map and the top's supply feed points |
+| `make unit-pictures PICTURE_RUN=R14` | the placement pictures by unit and the routed pictures by layer pair in `doc/images/` |
+| `make release RUN=R14` | the hand-off folder `build/release/` with every view of both levels, its manifest, and a read-back of each view |
+| `make cell-counts`, `make chain-listing`, `make slice-budget-doc RUN=R14`, `make worst-paths RUN=R14`, `make pin-map`, `make supply-feeds` | the generated tables: cell counts, scan chain listings, the slice budget document, the worst paths of the whole runs, the pin map and the top's supply feed points |
 
-`build/` holds every result and is not committed. `make` redoes a stage when the content of its
-inputs changes.
+`build/` holds every result and is not committed. `make` redoes a layout stage when the content of
+its inputs changes; the slice's views and the GDS merges follow their inputs' dates.

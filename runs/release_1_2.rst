@@ -128,6 +128,14 @@ beside the runs above). Both routed DEFs came out byte for byte those of R14 (SH
 (which adds the whole runs' figures to ``signoff.csv``), then ran ``make signoff THREADS=8`` and
 ``make release RUN=R14-clean``; their result is added below once they end.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit 11cae62 (the records above and the release manifest) with an
+empty HOME passed in 35 minutes 43 seconds, beside the clean build's sign-off runs. Both levels'
+mutant draws gave the whole runs' counts and survivors, and the slice's mutant stand-in and its
+bad input behaved as before (``signoff_excerpts.rst``, section CI).
+
 Not done
 --------
 

@@ -181,33 +181,43 @@ narita_psw:
 CI
 --
 
-These lines are from ``make test`` on a clean checkout of commit 710999f, with an empty HOME
-(9 minutes 49 seconds in all). The lock comparison lines are left out. Each ``--only`` or
-``--early`` run ends in SIGNOFF PARTIAL, because it leaves the other checks out, so none of this is
-a sign-off.
+These lines are from ``.ci/run`` (the README's test command, ``make test``) on a clean clone of
+commit 11cae62, with an empty HOME, on 25 December (35 minutes 43 seconds, beside other runs).
+Notes are left out and lines are cut at 160 characters. Each ``--only`` or ``--early`` run ends in
+SIGNOFF PARTIAL, because it leaves the other checks out, so none of this is a sign-off. The
+``CHECK FAIL`` line is the stand-in's bad input, which ``mutant_lockstep_fault`` requires to fail.
+The mutant draws are the whole runs' draws: slice 27 of 30 and 17 of 20, top 26 of 30 and 17 of 20.
 
 .. code-block:: text
 
+   ci: 15 cores, load average 12.11 13.99 15.37
+   CHECK PASS slice_harness: tb/psw_slice_harness.sv is rtl/top/narita_psw.sv with 4 slice monitors
    signoff run signoff/psw_slice.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/psw_slice.bench
-   PASS  design       14 of 14 items passed, 1 s
-   PASS  bench        13 of 13 items passed, 34 s
-   PASS  coverage     3 of 3 items passed, 55 s
-   OPEN  mutants      1 of 2 items passed, 233 s
-           fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent, 1 set aside); see build/signoff/psw_slice.bench/mutants/mutants.csv [open: 25 of 30 caught (83%, bar 85%), after 
-   SIGNOFF PARTIAL psw_slice (not signed off): 3 passed; open: mutants; not applicable: lock; not run: gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, 
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 4 s
+   PASS  bench        13 of 13 items passed, 184 s
+   PASS  coverage     3 of 3 items passed, 202 s
+   PASS  mutants      2 of 2 items passed, 902 s
+   SIGNOFF PARTIAL psw_slice (not signed off): 5 passed; not run: gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenn
    signoff run signoff/narita_psw.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/narita_psw.bench
-   PASS  design       14 of 14 items passed, 1 s
-   PASS  bench        14 of 14 items passed, 40 s
-   PASS  coverage     3 of 3 items passed, 65 s
-   PASS  mutants      2 of 2 items passed, 322 s
-   SIGNOFF PARTIAL narita_psw (not signed off): 4 passed; not applicable: lock; not run: gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, drc
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  bench        14 of 14 items passed, 139 s
+   PASS  coverage     3 of 3 items passed, 158 s
+   PASS  mutants      2 of 2 items passed, 841 s
+   SIGNOFF PARTIAL narita_psw (not signed off): 5 passed; not run: gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, anten
+   CHECK PASS mutant_lockstep: lane 1, bit 3 of the bound stuck at 1: 9 runs (+test=bist_fault left out), 3350020 samples of 4 slices, no output differs
+   CHECK FAIL mutant_lockstep: lane 1, bit 3 of the bound stuck at 0: 20 problems
+   CHECK PASS mutant_lockstep_fault: the idle lane changes slice outputs
+   PASS  lock         3 of 3 items passed, 0 s
    N/A   placement    an early run judges only taps, and this kit needs none
-   PASS  constrained  26 of 26 items passed, 9 s
-   PASS  exceptions   3 of 3 items passed, 9 s
-   PASS  sdc          29 of 29 items passed, 10 s
-   SIGNOFF PARTIAL psw_slice (not signed off): 3 passed; not applicable: lock, placement; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid,
+   PASS  exceptions   3 of 3 items passed, 54 s
+   PASS  constrained  26 of 26 items passed, 55 s
+   PASS  sdc          29 of 29 items passed, 56 s
+   SIGNOFF PARTIAL psw_slice (not signed off): 4 passed; not applicable: placement; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure
    N/A   placement    a netlist has no taps to judge
-   PASS  exceptions   3 of 3 items passed, 12 s
-   PASS  constrained  16 of 16 items passed, 12 s
-   PASS  sdc          30 of 30 items passed, 12 s
-   SIGNOFF PARTIAL narita_psw (not signed off): 3 passed; not applicable: lock, placement; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  exceptions   3 of 3 items passed, 50 s
+   PASS  constrained  16 of 16 items passed, 50 s
+   PASS  sdc          30 of 30 items passed, 51 s
+   SIGNOFF PARTIAL narita_psw (not signed off): 4 passed; not applicable: placement; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structur

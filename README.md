@@ -18,9 +18,10 @@ levels by layer pair are in `doc/images/`.
 ## State
 
 This is **release 1.2**, the release 1.1 design with clock gating, at commit 5c0b290 for the
-design, constraints and sign-off configuration; later commits change only records. It is **signed
-off**: the whole and the release `signoff run` of both levels on its layout end SIGNOFF PASS, and
-the top's workload energy meets its goal of 10% below release 1.1 with 26.2% (`runs/release_1_2.rst`).
+design, constraints and sign-off configuration; later commits change only records and the make
+rule of one. It is **signed off**: the whole and the release `signoff run` of both levels on its
+layout end SIGNOFF PASS, and the top's workload energy meets its goal of 10% below release 1.1
+with 26.2% (`runs/release_1_2.rst`).
 
 The layout is run R14: both levels routed to GDS at 8.70 ns, in an outline solved again from the
 gated design's routed areas (slice 1,087.68 x 1,546.02 um, die 4,472.64 x 2,236.32 um), built by
@@ -106,9 +107,8 @@ estimate of 79,000 (`runs/cell_counts.rst`).
   ended, marking only M3.d twice at slice wire ends, from the command's black-box view of the
   slice (`checks/extra_drc/min_area_markers` measures 0.1449 um2 of Metal3 at each against 0.144),
   and the other two did not end in four runs of over 3 h 36 min. On R14 the command's run was
-  started again (`runs/release_1_2.rst`). `make windowed-extra`
-  runs the kit's whole extra deck on 23 overlapping strips of the top instead, and passes on R14
-  with no marker counted. Both are `tool:` rows in `signoff/pending` (`runs/extra_rules.rst`).
+  started again (`runs/release_1_2.rst`). `make windowed-extra` runs the kit's whole extra deck
+  on 23 overlapping strips of the top instead, and passes on R14 with no marker counted. Both are `tool:` rows in `signoff/pending` (`runs/extra_rules.rst`).
 - The top's draw on the gated RTL catches 26 of 30, exactly its bar. Survivor 25 holds the gate of
   the BIST control's run counter open, which only makes the counter count while it is not read;
   the command's prover did not decide it.

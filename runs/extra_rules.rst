@@ -114,6 +114,23 @@ the middle strip as it is, which must have no counted marker (0 counted, 2,159 i
 
 It is in ``make check-faults``.
 
+Run R14 (release 1.2)
+~~~~~~~~~~~~~~~~~~~~~
+
+On R14's GDS (25 December, signoff 1.6d) ``make windowed-extra`` passed in 57 minutes on eight
+cores:
+
+.. code-block:: text
+
+   narita_psw: die 4472.64 x 2236.32 um, 23 strips of 200 um with 50 um margins, 4 placements of psw_slice taken out, 4 kit macro placements
+   narita_psw: 272 rules run on each strip, 3.5 to 20.7 minutes a strip; 0 markers counted, 0 inside the kit's macros, 44787 in the margins
+   CHECK PASS windowed_extra
+
+The command's own run (``make drc-extra``, ``-j 3``, from 05:51) was tried again. By 08:40 every
+part but extra0 and extra4 had ended, and the only marker was one M3.d at (2594.9, 1555.2) um, by
+the north pins of ``u_slice2``, which ``make min-area-markers`` settles at 0.1449 um2. extra0 and
+extra4 had run over 2 h 30 min by then without a result, so both ``tool:`` rows stay.
+
 The two markers
 ~~~~~~~~~~~~~~~
 

@@ -113,20 +113,55 @@ The top's DRC with the kit's extra rules
 
 ``make windowed-extra`` ran on R14's top GDS (eight strips at a time, 57 minutes): 0 markers
 counted, 0 inside the kit's macros, 44,787 in the margins, and ``CHECK PASS windowed_extra``. The
-sign-off command's own extra-rule DRC of the top (``make drc-extra``) was started again on R14 at
-05:51 at ``-j 3``, from its configuration generated with the extra rules on. Of its six parts of
-the extra deck, one had ended by 07:00 with no marker; the deck's remaining rules (extra0) and LU.c
-with LU.c1 (extra4) were still running. Its result is in the section below once it ends, and both
-``tool:`` rows stay in ``signoff/pending`` until the command gives a verdict.
+sign-off command's own extra-rule DRC of the top (``make drc-extra``, its configuration generated
+with the extra rules on) was started again on R14 at 05:51 at ``-j 3``. By 08:40 the main deck's
+wells, front end and back end and four of the six parts of the extra deck had ended. Their only
+marker is one M3.d (minimum Metal3 area) at (2594.9, 1555.2) um, on a wire end just inside the north
+edge of ``u_slice2``, as on R13 from the command's black-box view of the slice. ``make
+min-area-markers`` measures the Metal3 polygon there at 0.1449 um2 against 0.144 and settles it,
+and its bad input (the copy without the via pads) fails at 0.1040 um2. The deck's remaining rules
+(extra0) and LU.c with LU.c1 (extra4) were still running at the last look, after over 2 h 30 min.
+Both ``tool:`` rows stay in ``signoff/pending``, with these own checks standing in.
 
 From a clean checkout
 ---------------------
 
 A clean clone of commit 20ec043, with an empty HOME, ran ``make handoff THREADS=4`` (35 minutes,
 beside the runs above). Both routed DEFs came out byte for byte those of R14 (SHA-256
-``32fa3de3...`` for the slice and ``153dd5dd...`` for the top). The same clone, at commit 8c42e93
-(which adds the whole runs' figures to ``signoff.csv``), then ran ``make signoff THREADS=8`` and
-``make release RUN=R14-clean``; their result is added below once they end.
+``32fa3de3...`` for the slice and ``153dd5dd...`` for the top). The same clone, brought to commit
+8c42e93 (which adds the whole runs' figures to ``signoff.csv``), then ran ``make signoff
+THREADS=8`` (2 hours 1 minute, beside CI and the extra-rule DRC), which rebuilt nothing and ended
+with exit 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS psw_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS narita_psw: 31 passed; not applicable: frozen, rebuilt, faults
+   CHECK PASS scan_shift_slice
+   CHECK PASS scan_shift_top
+   CHECK PASS four_state_slice_rtl
+   CHECK PASS four_state_top_rtl
+   CHECK PASS four_state_slice_netlist
+   CHECK PASS four_state_top_netlist
+   CHECK PASS flat_timing
+   CHECK PASS targets (0 failed)
+   CHECK PASS mutant_lockstep: lane 1, bit 3 of the bound stuck at 1: 9 runs (+test=bist_fault left out), 3350020 samples of 4 slices, no output differs
+   CHECK PASS gating_equiv: 33 units equal to release 1.1
+   checks: every own check passed
+
+Both sign-off runs compared their figures with ``signoff.csv`` (the record item), and both gave the
+figures of the runs above. ``make release RUN=R14-clean`` there read back all 26 views:
+
+.. code-block:: text
+
+   PASS release_manifest: 26 views of run R14-clean, each read back, commit 8c42e9310166 (clean)
+
+24 of its 26 files have the SHA-256 of ``release_manifest.rst`` (run R14). The two GDS files have
+the same size, and every record in which they differ is a BGNLIB or BGNSTR record, which holds the
+time stamps of the merge (1 and 216 records in the slice's, 1 and 256 in the top's).
+
+``make check-faults`` ran in the second checkout on its copy of R14 (commit a73294b) and ended
+``check-faults: every fault was caught``, each own check failing on its bad input.
 
 CI
 --
@@ -139,7 +174,7 @@ bad input behaved as before (``signoff_excerpts.rst``, section CI).
 Not done
 --------
 
-- The top's extra-rule DRC has no verdict from the command yet (above).
+- The top's extra-rule DRC has no verdict from the command: two of its parts had not ended (above).
 - The slice budget of ``bist_start`` is exceeded on the routed top by 0.040 ns at ``u_slice2``
   (above); the slice's constraints keep 0.9 ns in this release.
 - The testbench is frozen for this release, so the runs that ``signoff/pending`` lists for the

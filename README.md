@@ -37,7 +37,9 @@ SIGNOFF PASS narita_psw: 31 passed; not applicable: frozen, rebuilt, faults
 ```
 
 Those are the whole runs with `--record` and the `--release` runs of the slice and the top on R14,
-from commit 20ec043 on 25 December (sign-off command 1.6d). Their summaries and both levels' worst
+from commit 20ec043 on 25 December (sign-off command 1.6d). `make signoff` and `make release` on a
+clean clone with an empty HOME rebuilt both routed DEFs byte for byte and repeated the verdicts,
+with every own check passing. Their summaries and both levels' worst
 paths are in `runs/signoff_excerpts.rst` and `runs/worst_paths.rst`.
 
 ### Power on the workload
@@ -106,8 +108,9 @@ estimate of 79,000 (`runs/cell_counts.rst`).
   10,000 cells, and the slice's whole run passes with them. On R13 seven of the top's nine parts
   ended, marking only M3.d twice at slice wire ends, from the command's black-box view of the
   slice (`checks/extra_drc/min_area_markers` measures 0.1449 um2 of Metal3 at each against 0.144),
-  and the other two did not end in four runs of over 3 h 36 min. On R14 the command's run was
-  started again (`runs/release_1_2.rst`). `make windowed-extra` runs the kit's whole extra deck
+  and the other two did not end in four runs of over 3 h 36 min. On R14 a fifth run marked one
+  M3.d of the same kind by `u_slice2`, settled at 0.1449 um2, and the same two parts had not ended
+  after 2 h 30 min (`runs/release_1_2.rst`). `make windowed-extra` runs the kit's whole extra deck
   on 23 overlapping strips of the top instead, and passes on R14 with no marker counted. Both are `tool:` rows in `signoff/pending` (`runs/extra_rules.rst`).
 - The top's draw on the gated RTL catches 26 of 30, exactly its bar. Survivor 25 holds the gate of
   the BIST control's run counter open, which only makes the counter count while it is not read;

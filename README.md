@@ -39,8 +39,8 @@ SIGNOFF PASS narita_psw: 31 passed; not applicable: frozen, rebuilt, faults
 Those are the whole runs with `--record` and the `--release` runs of the slice and the top on R14,
 from commit 20ec043 on 25 December (sign-off command 1.6d). `make signoff` and `make release` on a
 clean clone with an empty HOME rebuilt both routed DEFs byte for byte and repeated the verdicts,
-with every own check passing. Their summaries and both levels' worst
-paths are in `runs/signoff_excerpts.rst` and `runs/worst_paths.rst`.
+with every own check passing. Their summaries and both levels' worst paths are in
+`runs/signoff_excerpts.rst` and `runs/worst_paths.rst`.
 
 ### Power on the workload
 

@@ -86,6 +86,7 @@
       "+test=resets",
       "+test=handshake",
       "+test=frame_change",
+      "+test=early_sof",
       "+test=backpressure",
       "+test=edges",
       "+test=search",

@@ -609,8 +609,10 @@ module narita_psw_tb;
     psw_config_t second_cfg;
     psw_scene_t scene;
     psw_status_t status;
+    psw_status_t result;
     int frame;
     longint update_cycle;
+    bit done;
     power_on();
     first_cfg = make_config(3, 2, 3, 0);
     second_cfg = make_config(3, 2, 4, 0);
@@ -725,6 +727,85 @@ module narita_psw_tb;
     if (resets_with_bist_fail == 0)
       report_error("resets: no core reset between clock edges while a slice's bist_fail was set");
 `endif
+
+    // Finished BIST run, then a ring reset alone. The ring takes its controls again from the third
+    // rising edge after the release, and its done synchronizer refills over that edge and the
+    // next, so captures there read no result and the one after reads it again.
+    u_ring.write_config(first_cfg, 1);
+    update_cycle = u_ring.update_time;
+    wait_bist_done(update_cycle, result, done);
+    if (!done)
+      return;
+    for (int ring_edge = 3; ring_edge <= 5; ring_edge++) begin
+      @(negedge ring_host_clk);
+      ring_rst_n = 0;
+      repeat (4) @(negedge ring_host_clk);
+      ring_rst_n = 1;
+      repeat (ring_edge - 2) @(negedge ring_host_clk);
+      u_ring.pulse_capture();
+      u_ring.read_captured(status);
+      if (ring_edge < 5 && (status.bist_done !== 1'b0 || status.bist_fail !== '0 || status.bist_cycles !== '0))
+        report_error($sformatf("resets: capture at ring edge %0d after a ring reset read done %b, fail bits 0x%05h, %0d cycles",
+                               ring_edge, status.bist_done, status.bist_fail, status.bist_cycles));
+      else if (ring_edge == 5 && (status.bist_done !== 1'b1 || status.bist_fail !== result.bist_fail ||
+                             status.bist_cycles !== result.bist_cycles))
+        report_error($sformatf("resets: capture at ring edge 5 after a ring reset read done %b, fail bits 0x%05h, %0d cycles instead of the result (%0d cycles)",
+                               status.bist_done, status.bist_fail, status.bist_cycles, result.bist_cycles));
+    end
+
+    // Core reset with the capture taken just after its release, then a new run
+    capture_around_core_reset(0, status);
+    if (status.bist_done !== 1'b0 || status.bist_fail !== '0 || status.bist_cycles !== '0)
+      report_error($sformatf("resets: capture just after a core reset read done %b, fail bits 0x%05h, %0d cycles",
+                             status.bist_done, status.bist_fail, status.bist_cycles));
+    u_ring.wait_request_done(40, status);
+    u_ring.write_config(first_cfg, 1);
+    update_cycle = u_ring.update_time;
+    wait_bist_done(update_cycle, status, done);
+    if (done && (status.bist_fail !== '0 || status.bist_cycles < 20488 || status.bist_cycles > 20520))
+      report_error($sformatf("resets: run after a core reset gave fail bits 0x%05h, %0d cycles", status.bist_fail,
+                             status.bist_cycles));
+
+    // Core reset with the capture already on the pins, taken inside the reset
+    capture_around_core_reset(1, status);
+    if (status.bist_done !== 1'b0 || status.bist_fail !== '0 || status.bist_cycles !== '0)
+      report_error($sformatf("resets: capture inside a core reset read done %b, fail bits 0x%05h, %0d cycles",
+                             status.bist_done, status.bist_fail, status.bist_cycles));
+    u_ring.wait_request_done(40, status);
+    if (status.bist_done !== 1'b0 || status.bist_fail !== '0 || status.bist_cycles !== '0)
+      report_error($sformatf("resets: status after a core reset read done %b, fail bits 0x%05h, %0d cycles",
+                             status.bist_done, status.bist_fail, status.bist_cycles));
+    run_frame(first_cfg, texture_scene(seed + 6, -3, 4, 2));
+  endtask
+
+  // Core reset of the minimum length, asserted a quarter core period after a ring_clk edge so that
+  // it falls between core_clk edges. The status capture is either on the pins before the
+  // assertion, so that the ring takes it inside the reset, or driven from the first falling edge
+  // after the release, so that the ring takes it at the second rising edge after the assertion.
+  task automatic capture_around_core_reset(input bit capture_in_reset, output psw_status_t status);
+    if (capture_in_reset) begin
+      @(negedge ring_host_clk);
+      u_ring.set_controls(0, 0, 1, 0);
+    end else begin
+      @(posedge ring_host_clk);
+    end
+    #(period_ns / 4.0);
+    core_rst_n = 0;
+    flush_frames();
+    fork
+      begin
+        #(8 * period_ns);
+        core_rst_n = 1;
+        core_release_cycle = core_cycle;
+      end
+      if (capture_in_reset) begin
+        @(negedge ring_host_clk);
+        u_ring.set_controls(0, 0, 0, 0);
+      end
+    join
+    if (!capture_in_reset)
+      u_ring.pulse_capture();
+    u_ring.read_captured(status);
   endtask
 
   // Ring-to-core transfer: resets after one and two updates, in each cycle of the handshake, and a
@@ -884,6 +965,110 @@ module narita_psw_tb;
       report_error($sformatf("frame change: src_sof of an early frame end held off until cycle %0d", sof_accept_cycle));
     if (axi_draining_reads == draining_reads)
       report_error("frame change: no read of the short frame's planes after the next src_sof");
+  endtask
+
+  // An early src_sof that meets a captured BIST start, and one that a new configuration follows
+  task automatic test_early_sof();
+    psw_config_t first_cfg;
+    psw_config_t second_cfg;
+    psw_status_t status;
+    int first;
+    int frame;
+    int next;
+    int results_before;
+    longint offer_cycle;
+    longint low_capture;
+    longint run_end;
+    bit done;
+    axi_latency_min = 1;
+    axi_latency_max = 64;
+    power_on();
+
+    // A frame of four blocks left open after its first, with nothing in flight
+    first_cfg = make_config(2, 2, 26, 0);
+    second_cfg = make_config(2, 2, 27, 0);
+    write_config(first_cfg, 0);
+    first = queue_frame(first_cfg, texture_scene(seed, 4, -3, 2), 0);
+    repeat (3 * 32)
+      void'(source_beats.pop_back());
+    repeat (3)
+      void'(expected_results.pop_back());
+    wait_frames(60000);
+    while (u_axi_mem.outstanding != 0)
+      @(negedge core_clk);
+
+    // BIST start captured in the open frame, then the next src_sof. Its beat is taken and ends the
+    // old frame, BIST runs, and only then does the new frame start.
+    write_config(second_cfg, 1);
+    results_before = results_seen;
+    frame = queue_frame(second_cfg, texture_scene(seed + 1, -6, 5, 2), 0);
+    offer_cycle = core_cycle;
+
+    // Status read back to back until bist_done. The last capture that finds it low must come
+    // before the new frame's first result.
+    done = 0;
+    low_capture = 0;
+    for (int poll = 0; poll < 150 && !done; poll++) begin
+      u_ring.read_status(status);
+      done = status.bist_done === 1'b1;
+      if (!done)
+        low_capture = u_ring.capture_time;
+    end
+    if (!done) begin
+      report_error("early sof: no bist_done after the held src_sof");
+      return;
+    end
+    if (status.bist_fail !== '0 || status.bist_cycles < 20488 || status.bist_cycles > 20520)
+      report_error($sformatf("early sof: run gave fail bits 0x%05h, %0d cycles", status.bist_fail,
+                             status.bist_cycles));
+    wait_frames(60000);
+    if (results_seen > results_before && low_capture >= result_cycles[results_before])
+      report_error($sformatf("early sof: bist_done read 0 at cycle %0d, after the held frame's first result at %0d",
+                             low_capture, result_cycles[results_before]));
+    run_end = sof_accept_cycle + longint'(status.bist_cycles);
+    if (sof_accept_frame != frame || sof_accept_cycle - offer_cycle > 16) begin
+      report_error("early sof: src_sof beat not taken while the old frame was open");
+    end else begin
+      if (second_beat_cycle[frame] < run_end)
+        report_error($sformatf("early sof: second beat taken %0d cycles after the held src_sof, inside a run of %0d cycles",
+                               second_beat_cycle[frame] - sof_accept_cycle, status.bist_cycles));
+      if (axi_first_read[frame] < run_end)
+        report_error($sformatf("early sof: held frame read its planes %0d cycles after its src_sof, inside a run of %0d cycles",
+                               axi_first_read[frame] - sof_accept_cycle, status.bist_cycles));
+    end
+
+    // Five blocks of six held in flight by res_ready, then the next src_sof and a new configuration.
+    // The second frame has the first one's planes and reference, so the first one's reads while it
+    // drains still find their data.
+    first_cfg = make_config(3, 2, 28, 0);
+    second_cfg = make_config(2, 3, 29, 0);
+    write_config(first_cfg, 0);
+    res_ready_percent = 0;
+    first = queue_frame(first_cfg, texture_scene(seed + 2, 3, 2, 2), 0);
+    repeat (32)
+      void'(source_beats.pop_back());
+    void'(expected_results.pop_back());
+    frame = queue_frame(first_cfg, texture_scene(seed + 2, -5, -1, 2), 1);
+    for (int cycle = 0; cycle < 20000 && sof_accept_frame != frame; cycle++)
+      @(negedge core_clk);
+    if (sof_accept_frame != frame) begin
+      report_error("early sof: src_sof not taken while the old frame's results were held");
+      return;
+    end
+    u_ring.write_config(second_cfg, 0);
+    u_ring.wait_request_done(40, status);
+    res_ready_percent = 100;
+
+    // The held frame keeps the configuration that its src_sof met, and the next frame takes the new one
+    next = queue_frame(second_cfg, texture_scene(seed + 3, 7, 4, 2), 1);
+    wait_frames(60000);
+    if (second_beat_cycle[frame] <= frame_end_cycle[first])
+      report_error($sformatf("early sof: second beat taken at cycle %0d, before the old frame's last result at %0d",
+                             second_beat_cycle[frame], frame_end_cycle[first]));
+    if (!axi_first_read.exists(frame))
+      report_error("early sof: held frame never read the planes configured when its src_sof was taken");
+    if (sof_accept_frame != next || !axi_first_read.exists(next))
+      report_error("early sof: frame after the held one did not run with the new configuration");
   endtask
 
   // Random stalls on every port
@@ -1086,6 +1271,7 @@ module narita_psw_tb;
       "resets": test_resets();
       "handshake": test_handshake();
       "frame_change": test_frame_change();
+      "early_sof": test_early_sof();
       "backpressure": test_backpressure();
       "edges": test_edges();
       "search": test_search();

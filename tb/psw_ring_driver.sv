@@ -15,6 +15,7 @@ module psw_ring_driver (
   import psw_tb_pkg::*;
 
   longint update_time = 0;
+  longint capture_time = 0;
 
   initial begin
     ring_si = 0;
@@ -50,6 +51,8 @@ module psw_ring_driver (
   task automatic pulse_capture();
     @(negedge ring_clk);
     ring_capture = 1;
+    @(posedge ring_clk);
+    capture_time = core_cycle;
     @(negedge ring_clk);
     ring_capture = 0;
   endtask
@@ -76,12 +79,25 @@ module psw_ring_driver (
   task automatic read_ring(input int count, output psw_status_t status, output logic [RING_LENGTH-1:0] seen);
     pulse_capture();
     shift('0, count, seen);
+    status = status_fields(seen);
+  endtask
+
+  // Shift out a status word that a capture has already loaded
+  task automatic read_captured(output psw_status_t status);
+    logic [RING_LENGTH-1:0] seen;
+    shift('0, 39, seen);
+    status = status_fields(seen);
+  endtask
+
+  function automatic psw_status_t status_fields(logic [RING_LENGTH-1:0] seen);
+    psw_status_t status;
     status.bist_fail = seen[19:0];
     status.bist_done = seen[20];
     status.request_pending = seen[21];
     status.update_rejected = seen[22];
     status.bist_cycles = seen[38:23];
-  endtask
+    return status;
+  endfunction
 
   // Poll until the core has taken the request
   task automatic wait_request_done(input int max_polls, output psw_status_t status);

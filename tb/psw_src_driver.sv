@@ -47,6 +47,8 @@ module psw_src_driver (
           readable_frames[current.frame] = 1;
           sof_accept_cycle = core_cycle;
           sof_accept_frame = current.frame;
+        end else if (!second_beat_cycle.exists(current.frame)) begin
+          second_beat_cycle[current.frame] = core_cycle;
         end
         offered = 0;
       end

@@ -46,6 +46,7 @@ package psw_tb_pkg;
   longint core_cycle = 0;
   longint sof_accept_cycle = -1;
   int sof_accept_frame = -1;
+  longint second_beat_cycle[int];
   longint frame_end_cycle[int];
   int axi_partial_bursts = 0;
   int axi_bursts_accepted = 0;

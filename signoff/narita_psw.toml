@@ -60,20 +60,20 @@ reason = "the request, acknowledge and reload levels of the four-phase configura
 scheme = "qualified"
 from = ["u_ring.shadow"]
 to = ["u_ring_core.captured", "u_ring_core.bist_request"]
-reason = "the shadow changes only on an update while no request is up, and the core takes it on the synchronized rising request"
+reason = "an update loads the shadow only while no request is up, and its bist_start bit is cleared at the ring edge that drops the request after seeing the core's acknowledge, which the core raises only after it has taken the shadow on the synchronized rising request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bist.bist_fail", "u_bist.bist_cycles"]
 to = ["u_ring.ring"]
-reason = "fail bits and run length are latched in the cycle bist_done rises and held until the next run, and the status word passes them only while the synchronized done level is high"
+reason = "fail bits and run length have no reset and load only in the cycle bist_done rises, so they hold until the next run ends, core resets included. The status word passes them only while the synchronized done level is high and the core reset, synchronized to the ring clock, is released"
 
 # Resets
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func", "bist"]
-reason = "both resets are asserted asynchronously and released through a two-flop reset synchronizer in their own domain"
+reason = "both resets are asserted asynchronously and released through a two-flop reset synchronizer in their own domain. The core reset also has one on the ring clock, whose output only masks the BIST result in the ring's status word"
 
 [[crossing]]
 scheme = "other"

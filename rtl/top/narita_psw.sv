@@ -53,6 +53,7 @@ module narita_psw
   logic       core_reset_n;
   logic       ring_reset_n;
   logic [3:0] slice_reset_n;
+  logic       core_reset_ring_n;
 
   psw_clock_mux u_ring_clock_mux (
     .clk0    (ring_clk),
@@ -69,6 +70,7 @@ module narita_psw
     .test_mode       (test_mode),
     .core_rst_n_sync (core_reset_n),
     .ring_rst_n_sync (ring_reset_n),
+    .core_rst_n_ring (core_reset_ring_n),
     .slice_rst_n     (slice_reset_n)
   );
 
@@ -96,6 +98,7 @@ module narita_psw
   cfg_t                     cfg;
   logic                     cfg_valid;
   logic                     frame_start;
+  logic                     sof_taken;
   logic                     bist_request;
   logic                     bist_done;
   logic [BIST_FAIL_W-1:0]   bist_fail;
@@ -104,6 +107,7 @@ module narita_psw
   psw_ring u_ring (
     .clk               (ring_clock),
     .rst_n             (ring_reset_n),
+    .core_rst_n        (core_reset_ring_n),
     .ring_si           (ring_si),
     .ring_shift        (ring_shift),
     .ring_capture      (ring_capture),
@@ -128,6 +132,7 @@ module narita_psw
     .shadow_bist_start (shadow_bist_start),
     .ack               (ring_ack),
     .reload            (ring_reload),
+    .sof_taken         (sof_taken),
     .frame_start       (frame_start),
     .cfg               (cfg),
     .cfg_valid         (cfg_valid),
@@ -206,6 +211,7 @@ module narita_psw
     .quarter_by     (quarter_by),
     .quarter_index  (quarter_index),
     .frame_start    (frame_start),
+    .sof_taken      (sof_taken),
     .block_accepted (block_accepted),
     .intake_busy    (intake_busy),
     .between_frames (between_frames)

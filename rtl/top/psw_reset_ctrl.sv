@@ -1,4 +1,4 @@
-// Reset synchronizers for the core and ring, and the per-slice reset stages
+// Reset synchronizers for the core and ring, the core reset on the ring clock, and the per-slice reset stages
 module psw_reset_ctrl #(
   parameter int SLICES = 4
 ) (
@@ -9,6 +9,7 @@ module psw_reset_ctrl #(
   input  logic              test_mode,
   output logic              core_rst_n_sync,
   output logic              ring_rst_n_sync,
+  output logic              core_rst_n_ring,
   output logic [SLICES-1:0] slice_rst_n
 );
 
@@ -24,6 +25,14 @@ module psw_reset_ctrl #(
     .rst_n_in  (ring_rst_n),
     .test_mode (test_mode),
     .rst_n_out (ring_rst_n_sync)
+  );
+
+  // The core reset as the ring sees it, which masks the BIST result in the status
+  psw_reset_sync u_status_sync (
+    .clk       (ring_clk),
+    .rst_n_in  (core_rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (core_rst_n_ring)
   );
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice

@@ -1,13 +1,17 @@
 // Register ring, configuration shadow and status return on the ring clock.
 // The ring shifts from ring_si towards ring_so, capture loads the BIST status
 // and update copies the ring into the shadow. The shadow reaches the core as
-// held data in a four-phase handshake (req here, ack from the core), and it
-// changes only while no request is up, so neither side's reset tears a capture.
+// held data in a four-phase handshake (req here, ack from the core). An update
+// loads it only while no request is up, and its BIST start bit is cleared at
+// the edge that drops the request, after the core has taken it. The status
+// passes the BIST result only while the synchronized done level is high and
+// the core reset, as seen on this clock, is released.
 module psw_ring
   import psw_pkg::*;
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     core_rst_n,
   input  logic                     ring_si,
   input  logic                     ring_shift,
   input  logic                     ring_capture,
@@ -93,15 +97,19 @@ module psw_ring
   assign shadow_cfg.pitch_quarter = shadow[159:144];
   assign shadow_bist_start = shadow[160];
 
-  // Status word for capture
+  // Status word for capture. A core reset clears bist_done at once, but the
+  // synchronizer still shows the old level for two edges, so the core reset on
+  // this clock masks the result as well.
+  logic                result_valid;
   logic [RING_LEN-1:0] status;
 
+  assign result_valid = done_sync && core_rst_n;
   assign status = {{(RING_LEN - 39){1'b0}},
-                   done_sync ? bist_cycles : {BIST_CYCLES_W{1'b0}},
+                   result_valid ? bist_cycles : {BIST_CYCLES_W{1'b0}},
                    update_rejected,
                    request_pending,
-                   done_sync,
-                   done_sync ? bist_fail : {BIST_FAIL_W{1'b0}}};
+                   result_valid,
+                   result_valid ? bist_fail : {BIST_FAIL_W{1'b0}}};
 
   // Shift register
   always_ff @(posedge clk or negedge rst_n) begin

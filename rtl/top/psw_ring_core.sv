@@ -1,8 +1,11 @@
 // Core side of the configuration handshake.
 // A synchronized rising request captures the ring's shadow and raises ack,
-// which falls again once the request is seen low. The captured configuration
-// is applied at the next frame start, or at once while none is applied. After
-// a core reset the reload level asks the ring to send its shadow again.
+// which falls again once the request is seen low. A captured configuration
+// becomes due when the intake takes the next src_sof beat, and is applied when
+// that frame starts, or at once while none is applied. A src_sof beat can wait
+// in the intake for a drain or a BIST run, and a capture in that time stays
+// apart for the frame after. After a core reset the reload level asks the ring
+// to send its shadow again.
 module psw_ring_core
   import psw_pkg::*;
 (
@@ -14,6 +17,7 @@ module psw_ring_core
   input  logic shadow_bist_start,
   output logic ack,
   output logic reload,
+  input  logic sof_taken,
   input  logic frame_start,
   output cfg_t cfg,
   output logic cfg_valid,
@@ -58,9 +62,18 @@ module psw_ring_core
   // Captured configuration
   cfg_t captured;
   logic captured_valid;
+  cfg_t due;
+  logic due_valid;
+  logic take;
+  logic apply_first;
+  logic apply_due;
   logic apply;
 
-  assign apply = captured_valid && (frame_start || !cfg_valid);
+  // A frame that starts with its src_sof beat sees take and frame_start together
+  assign take = sof_taken && captured_valid;
+  assign apply_first = captured_valid && !cfg_valid;
+  assign apply_due = frame_start && (take || due_valid);
+  assign apply = apply_first || apply_due;
 
   // The gate opens on the synchronized request alone, as the crossing scheme needs
   logic capture_clk;
@@ -81,9 +94,32 @@ module psw_ring_core
       captured_valid <= 1'b0;
     end else if (capture) begin
       captured_valid <= 1'b1;
-    end else if (apply) begin
+    end else if (take || apply_first) begin
       captured_valid <= 1'b0;
     end
+  end
+
+  // Configuration due at a taken src_sof whose frame has not started
+  logic due_clk;
+
+  psw_clock_gate u_due_gate (
+    .clk     (clk),
+    .en      (take),
+    .test_en (test_en),
+    .gclk    (due_clk)
+  );
+
+  always_ff @(posedge due_clk) begin
+    due <= captured;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n)
+      due_valid <= 1'b0;
+    else if (frame_start)
+      due_valid <= 1'b0;
+    else if (take)
+      due_valid <= 1'b1;
   end
 
   // Applied configuration. cfg_valid stays on the free clock, because with
@@ -102,7 +138,7 @@ module psw_ring_core
     if (!rst_n)
       cfg <= '0;
     else
-      cfg <= captured;
+      cfg <= apply_due && !take ? due : captured;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

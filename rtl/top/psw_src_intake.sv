@@ -1,9 +1,10 @@
 // The source intake counts beats and blocks of the source stream, forwards each
 // beat to the slice that owns the block, and decimates the block to 4x4.
-// A beat with src_sof opens a frame and is taken only when the core is idle.
-// One that arrives at a block boundary of an open frame is held in the beat
-// register until the blocks before it have left. Blocks that arrive while no
-// frame is open are taken and dropped.
+// A beat with src_sof opens a frame and is taken only when the core is idle
+// and no BIST is pending. One that arrives at a block boundary of an open frame
+// is held in the beat register until the blocks before it have left and any
+// pending BIST run has ended. Blocks that arrive while no frame is open are
+// taken and dropped.
 module psw_src_intake (
   input  logic         clk,
   input  logic         rst_n,
@@ -35,6 +36,7 @@ module psw_src_intake (
   output logic [13:0]  quarter_index,
 
   output logic         frame_start,
+  output logic         sof_taken,
   output logic         block_accepted,
   output logic         intake_busy,
   output logic         between_frames
@@ -56,6 +58,7 @@ module psw_src_intake (
   logic boundary_ok;
   logic accept;
   logic open_now;
+  logic sof_go;
   logic start_now;
   logic release_hold;
   logic start_block;
@@ -66,12 +69,13 @@ module psw_src_intake (
   assign slot_free = !(|(blk_valid & ~blk_ready));
   assign boundary = beat_count == 5'd0;
   // A pending BIST waits for the open frame to end, so its blocks keep coming
-  assign boundary_ok = !quarter_busy && (frame_open || (core_idle && !bist_pending));
+  assign sof_go = core_idle && !bist_pending;
+  assign boundary_ok = !quarter_busy && (frame_open || sof_go);
   assign src_ready = running && cfg_loaded && !bist_run && !hold && slot_free && (!boundary || boundary_ok);
   assign accept = src_valid && src_ready;
 
   assign open_now = accept && boundary && src_sof;
-  assign start_now = accept && boundary && (src_sof ? core_idle : frame_open);
+  assign start_now = accept && boundary && (src_sof ? sof_go : frame_open);
   assign release_hold = hold && core_idle && !bist_pending && !bist_run;
   assign start_block = start_now || release_hold;
   assign keep_beat = accept && (boundary ? (src_sof || frame_open) : !discard);
@@ -103,7 +107,7 @@ module psw_src_intake (
       if (accept && boundary)
         discard <= !src_sof && !frame_open;
 
-      if (open_now && !core_idle)
+      if (open_now && !sof_go)
         hold <= 1'b1;
       else if (release_hold)
         hold <= 1'b0;
@@ -144,16 +148,18 @@ module psw_src_intake (
       blk_valid <= '0;
       beat_new <= 1'b0;
       frame_start <= 1'b0;
+      sof_taken <= 1'b0;
       block_accepted <= 1'b0;
       quarter_busy <= 1'b0;
     end else begin
       blk_valid <= blk_valid & ~blk_ready;
       if (release_hold)
         blk_valid[0] <= 1'b1;
-      else if (keep_beat && !(open_now && !core_idle))
+      else if (keep_beat && !(open_now && !sof_go))
         blk_valid[block_index_next[1:0]] <= 1'b1;
-      beat_new <= release_hold || (keep_beat && !(open_now && !core_idle));
-      frame_start <= (open_now && core_idle) || release_hold;
+      beat_new <= release_hold || (keep_beat && !(open_now && !sof_go));
+      frame_start <= (open_now && sof_go) || release_hold;
+      sof_taken <= open_now;
       block_accepted <= start_block;
       if (start_block)
         quarter_busy <= 1'b1;

@@ -140,24 +140,21 @@ module psw_top_bist
       run_cycles <= run_cycles + BIST_CYCLES_W'(run_cycles != '1);
   end
 
-  // Results, held for the ring until the next run ends
+  // Results, held for the ring until the next run ends. They have no reset, so
+  // that a core reset cannot change them under a ring capture. The ring passes
+  // them only while its synchronized done level is high.
   logic result_clk;
 
   psw_clock_gate u_result_gate (
     .clk     (clk),
-    .en      (state[1] && all_done || !rst_n),
+    .en      (state[1] && all_done),
     .test_en (test_en),
     .gclk    (result_clk)
   );
 
-  always_ff @(posedge result_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bist_fail <= '0;
-      bist_cycles <= '0;
-    end else begin
-      bist_fail <= {slice_bist_fail, band_fail};
-      bist_cycles <= run_cycles;
-    end
+  always_ff @(posedge result_clk) begin
+    bist_fail <= {slice_bist_fail, band_fail};
+    bist_cycles <= run_cycles;
   end
 
 endmodule

@@ -36,6 +36,39 @@ proc corner_libraries {corner} {
     return $files
 }
 
+# Gate areas of the hardened blocks' inputs
+# The block LEF gives them under ANTENNAMODEL OXIDE1, which the database leaves out, so antenna
+# checks and repair here would take a block input for no gate at all while sign-off counts it.
+# Each area is entered again as the pin's default model.
+proc block_gate_areas {} {
+    global blocks stage_dir
+    set db [ord::get_db]
+    set tech [$db getTech]
+    foreach block $blocks {
+        set master [$db findMaster $block]
+        set lef [open [file dirname $stage_dir]/$block/final/$block.lef]
+        set pin ""
+        set count 0
+        while {[gets $lef line] >= 0} {
+            if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+                continue
+            }
+            if {[regexp {^\s*ANTENNAGATEAREA\s+(\S+)\s+LAYER\s+(\S+)} $line -> area layer]} {
+                # A database saved by an earlier stage already holds them
+                set mterm [$master findMTerm $pin]
+                if {[$mterm hasDefaultAntennaModel]} {
+                    continue
+                }
+                $mterm createDefaultAntennaModel
+                [$mterm getDefaultAntennaModel] addGateAreaEntry $area [$tech findLayer $layer]
+                incr count
+            }
+        }
+        close $lef
+        puts "gate areas of $block inputs: $count"
+    }
+}
+
 # Scenes: each mode at the slow corner for setup and at the fast corner for hold. Once the tree
 # stands, clocks are propagated and the port budgets count from their mean arrival.
 proc load_scenes {name {tree_built 1}} {
@@ -55,6 +88,7 @@ proc load_scenes {name {tree_built 1}} {
         }
     }
     read_db $stage_dir/$name.odb
+    block_gate_areas
     set ::clock_tree_built $tree_built
     foreach mode $modes {
         read_sdc -mode $mode $root_dir/constraints/${level}_$mode.sdc

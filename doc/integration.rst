@@ -40,6 +40,9 @@ Clocks
      - the tester, 25 MHz, while ``test_mode`` is high
      - ``shift``
 
+``ring_clk`` may stop while no request is up. A reload after a core reset waits until it runs
+again.
+
 The block has no clock divider and no other clock. Every path between ``ring_clk`` and
 ``core_clk`` passes a two-flop synchronizer or carries held data under a handshake. The block's
 constraints bound these paths with ``set_max_delay -ignore_clock_latency`` and leave them out of

@@ -83,10 +83,10 @@ BIST run the next frame must therefore start with ``src_sof``.
   are still in flight or AXI reads are outstanding.
 
 If ``src_sof`` arrives before the previous frame is complete, its beat is accepted, and
-``src_ready`` then stays low until no block is in flight and no AXI read is outstanding. The new
-frame starts with that beat. A block is in flight from the acceptance of its first beat until its
-result has left on ``res_*``. Either way a new frame starts only after the previous one has drained,
-and the results of the old frame all leave first.
+``src_ready`` then stays low until no block is in flight, no AXI read is outstanding and no BIST is
+pending or running. The new frame starts with that beat. A block is in flight from the acceptance of
+its first beat until its result has left on ``res_*``. Either way a new frame starts only after the
+previous one has drained, and the results of the old frame all leave first.
 
 Results
 -------
@@ -155,7 +155,8 @@ Control          Operation
 
 To write a word, the host shifts 161 times with bit 0 first and then updates. To read the status, it
 captures and then shifts 161 times, and ``ring_so`` gives bit 0 first. The controls are ignored
-during a ring reset and for two ``ring_clk`` cycles after ``ring_rst_n`` is released.
+during a ring reset and for two ``ring_clk`` cycles after ``ring_rst_n`` is released. ``ring_clk``
+may stop while no request is up. A reload after a core reset waits until it runs again.
 
 Update fields
 -------------
@@ -183,7 +184,9 @@ shadow unchanged and sets ``update_rejected``.
 
 The core applies a captured configuration at the next accepted ``src_sof``, or at once if it has
 applied none since its reset. When two updates reach the core before the next ``src_sof``, the later
-one is applied.
+one is applied. A frame runs with the configuration captured before its ``src_sof`` beat was
+accepted, also when that beat waits for a drain or a BIST run. A configuration captured while the
+beat waits is applied at the ``src_sof`` after it.
 
 Status fields
 -------------
@@ -204,8 +207,13 @@ Status fields
 
 In a slice, macro k is full bank 0 (k = 0), full bank 1 (1), the half bank (2) and the source buffer
 (3). A fail bit of 1 means that the macro failed. The fail bits and ``bist_cycles`` are valid while
-``bist_done`` is 1, and read 0 otherwise. ``bist_done`` is 0 after a core reset until a run
-finishes.
+``bist_done`` is 1, and read 0 otherwise. ``bist_done`` reads 0 from the assertion of a core reset
+until a run finishes. ``bist_done`` falls when the run starts, so while a start waits for a frame to
+end, the previous run's result still reads.
+
+A ring reset keeps the BIST result. A capture at either of the first two edges at which the ring
+takes its controls again reads ``bist_done``, the fail bits and ``bist_cycles`` as 0, and later
+captures read the result.
 
 
 Test pins
@@ -286,8 +294,9 @@ Candidates
    [7:0]   ``a_dx``  candidate A, x, signed, quarter pixels
    ======= ========= ======================================
 
-Dispatch sends block n's candidates to slice n mod 4, in block order. A slice may take the next
-block's candidates while it still searches the current block, if it has room to hold them.
+Dispatch sends block n's candidates to slice n mod 4, in block order. They may arrive before the
+block's last beat, which can wait behind window fills. A slice may take the next block's candidates
+while it still searches the current block, if it has room to hold them.
 
 Window requests
 ---------------
@@ -308,6 +317,8 @@ candidate c in quarter pixels and a half winner h in half pixels, the slice asks
 * half: wx = floor((8bx + 2cx - 4) / 8), wy = 8by + 2cy - 4
 * full: wx = floor((16bx + 2hx - 4) / 8), wy = 16by + 2hy - 4
 
+When B equals A, the slice asks for no window for B.
+
 The origin may lie outside the plane. The allocator clips the window, and the slice skips each
 position whose block leaves the plane, so it never reads a clipped word.
 
@@ -327,15 +338,16 @@ Half  2             {y[4:0], x[2:0]}
 ===== ============= ================
 
 The bits are the low bits of the two's-complement row and word. ``wfill_sel`` 3 is never sent.
-``wfill_valid`` has no ready, so the slice writes a word in each cycle in which it is high. After
-the last word of a request, and never before it, the top pulses ``wdone`` for one cycle. It pulses
+``wfill_valid`` has no ready, so the slice writes a word in each cycle in which it is high. The
+top pulses ``wdone`` for one cycle, at least one cycle after the last word of a request. It pulses
 ``wdone`` also for a request that needed no word.
 
 BIST
 ----
 
 ``bist_start`` is a one-cycle pulse. The slice then runs March C- on its four macros and raises
-``bist_done``, which stays high until the next ``bist_start`` or reset. ``bist_fail`` is valid while
+``bist_done``, which stays high until the next ``bist_start`` or reset. ``bist_done`` is first high
+at the 10,250th rising edge after the one that samples ``bist_start``. ``bist_fail`` is valid while
 ``bist_done`` is high. The top sends ``bist_start`` only while no slice traffic is in progress.
 
 

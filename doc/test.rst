@@ -174,10 +174,9 @@ rising edge, and ``ring_so`` is read just before that edge.
      - steps 6 to 9 again until bit 20 (``bist_done``) reads 1, then bits [19:0] and [38:23] are
        the result
 
-Any configuration in range with bit 160 set will do. Our run, on the routed netlists of R12, used
-W = 5, H = 2, plane bases
-0x1000_0000, 0x1001_0000 and 0x1002_0000 and pitches of 64, 32 and 16 bytes, that is the word
-0x1_0010_0020_0040_1002_0000_1001_0000_1000_0000_0205. The core takes the configuration and
+Any configuration in range with bit 160 set will do, for example W = 5, H = 2, plane bases
+0x1000_0000, 0x1001_0000 and 0x1002_0000 and pitches of 80, 40 and 24 bytes, that is the word
+0x1_0018_0028_0050_1002_0000_1001_0000_1000_0000_0205. The core takes the configuration and
 starts the run as soon as the request reaches it, because nothing is in flight after a reset. It
 makes no AXI request and keeps ``src_ready`` low until the run has finished. A shift one cycle
 earlier, in step 2, is lost: in a run with step 2 shortened to one cycle the ring read back the word
@@ -466,7 +465,7 @@ the sign-off and flat timing runs named above.
        data unknown
      - after capture only the 1,280 read-data flops were unknown; after the reset cycle the 2,096
        flops with a reset read 0 and the rest kept their load
-   * - Power-up BIST, steps 1 to 10 as written (R12)
+   * - Power-up BIST, steps 1 to 10 (R12, configuration in the run record First full pass)
      - both routed netlists together, with the testbench's SRAM models, once clean and once with a
        stuck-at cell in each of the 20 macros in turn
      - the clean run read 0x28_0490_0000, and each faulty run set exactly its macro's fail bit

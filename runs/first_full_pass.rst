@@ -124,6 +124,16 @@ the slice reset taken from the scanned flop, a control flop's reset removed, the
 netlist with a chain cut. Each was caught, on the copies of R11 and again on R12
 (``make check-faults``, 36 seconds).
 
+Power-up BIST
+-------------
+
+The power-up procedure of the test description was simulated on both routed netlists of R12 with
+W = 5, H = 2, plane bases 0x1000_0000, 0x1001_0000 and 0x1002_0000 and pitches of 64, 32 and 16
+bytes, the word 0x1_0010_0020_0040_1002_0000_1001_0000_1000_0000_0205. Those pitches are below the
+planes' widths of 80, 40 and 24 bytes, which the interface description does not allow. BIST makes
+no AXI request, so the run's BIST result does not depend on them. The test description now gives
+pitches of 80, 40 and 24 bytes, and the power-up procedure was not simulated again with them.
+
 From a clean checkout
 ---------------------
 

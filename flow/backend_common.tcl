@@ -267,6 +267,40 @@ proc limit_violations {} {
     return $count
 }
 
+# Nets behind test_mode
+# Every mode holds test_mode by case analysis, so the limits above leave out the nets that it
+# drives, the clock gates' test enables and the reset bypasses among them. Sign-off checks their
+# slew in every mode, so they are counted and repaired with that case analysis lifted. It is set
+# back to the constraints' values (1 in shift, 0 otherwise) rather than by reading them again,
+# which would move the port budgets and change later repair.
+set test_mode_case {func 0 bist 0 shift 1}
+
+proc set_test_mode_case {lifted} {
+    global modes test_mode_case
+    foreach mode $modes {
+        set_mode $mode
+        if {$lifted} {
+            unset_case_analysis [get_ports test_mode]
+        } else {
+            set_case_analysis [dict get $test_mode_case $mode] [get_ports test_mode]
+        }
+    }
+    set_mode func
+}
+
+proc test_mode_violations {} {
+    set_test_mode_case 1
+    set count [limit_violations]
+    set_test_mode_case 0
+    return $count
+}
+
+proc repair_test_mode_nets {} {
+    set_test_mode_case 1
+    repair_design -cap_margin 15 -slew_margin 15
+    set_test_mode_case 0
+}
+
 # Slice clock balance
 # A slice's registers see its clock pin's arrival plus the insertion of its timing view, whose
 # table gives the latest register. The slice's own report gives the step from that register down

@@ -14,7 +14,7 @@ proc extract_and_read {name} {
 
 proc misses {} {
     return [expr {[worst_slack -max] < $::setup_margin || [worst_slack -min] < 0
-        || [limit_violations] > 0 || [llength [bare_ports]] > 0
+        || [limit_violations] > 0 || [test_mode_violations] > 0 || [llength [bare_ports]] > 0
         || ([llength $::blocks] > 0 && [block_clocks_off $::clock_trim])
         || [macro_clocks_late $::macro_skew $::macro_tolerance]}]
 }
@@ -39,7 +39,7 @@ set round 0
 while {[misses] && $round < 3} {
     incr round
     puts "eco round $round: setup [format %.3f [worst_slack -max]], hold [format %.3f [worst_slack -min]],\
-        limits [limit_violations], unbuffered ports [llength [bare_ports]]"
+        limits [limit_violations], behind test_mode [test_mode_violations], unbuffered ports [llength [bare_ports]]"
     global_route -start_incremental
     trim_macro_clocks $macro_skew $macro_tolerance
     if {[llength $blocks] > 0} {
@@ -47,6 +47,9 @@ while {[misses] && $round < 3} {
     }
     buffer_bare_ports
     repair_design -cap_margin 15 -slew_margin 15
+    if {[test_mode_violations] > 0} {
+        repair_test_mode_nets
+    }
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
     repair_timing -hold -hold_margin 0.03
     detailed_placement
@@ -59,7 +62,7 @@ while {[misses] && $round < 3} {
     }
     extract_and_read 10_eco.round$round
 }
-puts "eco: $round rounds"
+puts "eco: $round rounds, [test_mode_violations] limit violations behind test_mode"
 
 if {[llength $blocks] > 0} {
     report_block_offsets [block_clock_offsets]

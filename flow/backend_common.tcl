@@ -507,10 +507,14 @@ proc trim_block_clocks {tolerance spef} {
 # Each SRAM is clocked about 0.6 ns before the registers. Routing can make a macro's clock wire
 # longer than the tree stage estimated, so a macro that comes out more than the tolerance late
 # loses the last buffer before its clock pins, where that buffer drives nothing else, and one that
-# comes out more than the tolerance early gets a buffer ahead of them.
-proc macro_clock_offsets {} {
+# comes out more than the tolerance early gets a buffer ahead of them. The offset is taken against
+# the mean of all registers, or with reference "own" against the mean of the macro's own
+# registers, those that launch into its inputs and those that capture its read data, as the
+# target check takes it.
+proc macro_clock_offsets {{reference all}} {
     set clock [get_name [lindex [all_clocks] 0]]
     set pins [dict get [::clock_arrival::sinks $clock] func_slow]
+    set arrival {}
     set registers {}
     set macro_pins {}
     dict for {pin time} $pins {
@@ -519,19 +523,54 @@ proc macro_clock_offsets {} {
                 lappend macro_pins [get_full_name $pin] $time
             }
         } else {
+            dict set arrival [get_full_name $pin] $time
             lappend registers $time
         }
     }
     set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
     set offsets {}
     foreach {pin time} $macro_pins {
-        dict set offsets $pin [expr {$time - $mean}]
+        set base $mean
+        if {$reference eq "own"} {
+            set times {}
+            foreach name [macro_registers [get_cells -of_objects [get_pins $pin]]] {
+                if {[dict exists $arrival $name]} {
+                    lappend times [dict get $arrival $name]
+                }
+            }
+            if {[llength $times] == 0} {
+                error "macro clock: no register found on the pins of [file dirname $pin]"
+            }
+            set base [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        }
+        dict set offsets $pin [expr {$time - $base}]
     }
     return $offsets
 }
 
-proc macro_clocks_late {skew tolerance} {
-    dict for {pin offset} [macro_clock_offsets] {
+proc macro_registers {macro} {
+    set inputs {}
+    foreach pin [get_pins -of_objects $macro -filter "direction == input"] {
+        if {![get_property $pin is_clock]} {
+            lappend inputs $pin
+        }
+    }
+    set own {}
+    foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[get_property $pin is_register_clock]} {
+            lappend own [get_full_name $pin]
+        }
+    }
+    foreach pin [get_fanout -from [get_pins -of_objects $macro -filter "direction == output"] -endpoints_only -flat] {
+        foreach clock_pin [get_pins -of_objects [get_cells -of_objects $pin] -filter "is_register_clock == 1"] {
+            lappend own [get_full_name $clock_pin]
+        }
+    }
+    return [lsort -unique $own]
+}
+
+proc macro_clocks_late {skew tolerance {reference all}} {
+    dict for {pin offset} [macro_clock_offsets $reference] {
         if {$offset > -$skew + $tolerance || $offset < -$skew - $tolerance} {
             return 1
         }
@@ -539,10 +578,10 @@ proc macro_clocks_late {skew tolerance} {
     return 0
 }
 
-proc trim_macro_clocks {skew tolerance} {
+proc trim_macro_clocks {skew tolerance {reference all}} {
     set block [ord::get_db_block]
     set count 0
-    dict for {pin offset} [macro_clock_offsets] {
+    dict for {pin offset} [macro_clock_offsets $reference] {
         # A macro that comes out early gets one small buffer ahead of both its clock pins.
         if {$offset < -$skew - $tolerance} {
             set macro [file dirname $pin]

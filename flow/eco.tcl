@@ -35,13 +35,13 @@ set macro_skew 0.6
 set macro_tolerance 0.07
 # Each round repairs on the extracted wires, legalizes the placement and routes again the nets
 # that the round touched.
-set round 0
-while {[misses] && $round < 3} {
+proc eco_round {reference tolerance} {
+    global round macro_skew blocks clock_trim extracted setup_margin stage_dir
     incr round
     puts "eco round $round: setup [format %.3f [worst_slack -max]], hold [format %.3f [worst_slack -min]],\
         limits [limit_violations], behind test_mode [test_mode_violations], unbuffered ports [llength [bare_ports]]"
     global_route -start_incremental
-    trim_macro_clocks $macro_skew $macro_tolerance
+    trim_macro_clocks $macro_skew $tolerance $reference
     if {[llength $blocks] > 0} {
         trim_block_clocks $clock_trim $extracted
     }
@@ -61,6 +61,20 @@ while {[misses] && $round < 3} {
         detailed_route -output_drc $stage_dir/reports/10_eco.drc.rpt -droute_end_iter 64 -verbose 1
     }
     extract_and_read 10_eco.round$round
+}
+
+set round 0
+while {[misses] && $round < 3} {
+    eco_round all $macro_tolerance
+}
+
+# SRAM clocks against their own registers
+# The rounds take each SRAM against the mean of all registers, with a margin. The target holds it
+# to 0.6 +- 0.1 ns against its own registers, and at the top's band the two means lay up to 0.1 ns
+# apart (R15), so one more round trims a macro that misses the target's measure.
+set target_tolerance 0.1
+if {[macro_clocks_late $macro_skew $target_tolerance own]} {
+    eco_round own $target_tolerance
 }
 puts "eco: $round rounds, [test_mode_violations] limit violations behind test_mode"
 

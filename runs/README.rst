@@ -45,6 +45,10 @@ R14c  psw_slice   1085.76 x 1549.80  routed, GDS   +0.88     0.00      +0.03    
 R14c  narita_psw  4452.48 x 2226.24  routed, GDS   +0.16     0.00      +0.07      57        0    n/a         52.7%
 R14   psw_slice   1087.68 x 1546.02  routed, GDS   +1.02     0.00      +0.03      1         0    881,875     52.4%
 R14   narita_psw  4472.64 x 2236.32  routed, GDS   +0.78     0.00      +0.05      130       0    n/a         51.6%
+R15a  narita_psw  4472.64 x 2236.32  routed, GDS   +0.41     0.00      +0.07      not kept  0    n/a         n/a
+R15b  narita_psw  4472.64 x 2236.32  routed, GDS   +0.39     0.00      +0.08      2,806     0    n/a         n/a
+R15   psw_slice   1087.68 x 1546.02  routed, GDS   +1.02     0.00      +0.03      1         0    881,875     52.4%
+R15   narita_psw  4472.64 x 2236.32  routed, GDS   +0.39     0.00      +0.08      2,806     0    n/a         52.1%
 ====  ==========  =================  ============  ========  ========  =========  ========  ===  ==========  ===========
 
 R1 is the first placement of both levels, at 128 absolute-difference units and the outline of the
@@ -84,6 +88,13 @@ two builds in R14's slice outline did not count: the first (R14d) failed the sli
 which the slice's read-data strips mended, and the second (R14e) routed the top at 52.6%, which
 the top's wider side margins mended.
 
+R15a to R15 carry the mends at the top's ports (``port_mends.rst``). The slice's RTL and layout
+did not change, and every R15 slice build came out byte for byte as R14's. R15a failed sign-off's
+crossing and antenna checks, R15b its slew check on the nets behind ``test_mode``, and R15 adds
+the ECO's repair of those nets and a last round that holds each SRAM's clock to its own registers.
+The top's global route of R15b and R15 left more over the adjusted capacity than R14, all with free
+tracks, and detailed routing ended with no violation.
+
 The records below explain the runs that decided something.
 
 ================================ ==================================================================
@@ -98,7 +109,7 @@ Record                           Decision
 ``dr10_slice_congestion.rst``    global-route congestion and corridor use of the placed slice
 ``bench_and_mutants.rst``        testbench figures, mutants and coverage at both levels
 ``bist_enable_rule.rst``         the macros' enable rule as an assertion, shown failing once
-``signoff_excerpts.rst``         the sign-off command's lines: R14's whole and release runs, and CI
+``signoff_excerpts.rst``         the sign-off command's lines: R15's whole and release runs, and CI
 ``first_route.rst``              the first clock trees, routing and GDS, and the first whole runs
 ``first_full_pass.rst``          run R12: flow fixes from R11's runs, whole runs and own checks
 ``closure.rst``                  run R13: outline at 52% routed, budgets, clock trims, spares
@@ -108,5 +119,6 @@ Record                           Decision
                                  rules across the slice's edge
 ``power_recovery.rst``           release 1.2: power breakdown, clock gating, proofs and run R14
 ``release_1_2.rst``              release 1.2: whole and release runs, own checks, clean checkout
-``worst_paths.rst``              worst paths of both levels' R14 whole runs (generated)
+``port_mends.rst``               the mends at the top's ports, runs R15a to R15 and their sign-off
+``worst_paths.rst``              worst paths of both levels' R15 whole runs (generated)
 ================================ ==================================================================

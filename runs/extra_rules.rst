@@ -186,3 +186,13 @@ which the metal reaches it, ran on the merged GDS of both levels of R13 as ``mak
 kit's nor the specification's, and antennas are judged by sign-off's own check, so it was taken
 out of ``make checks``, ``make signoff`` and the project. No fault of sign-off's antenna check has
 been shown on this design, so no own check stands in for it.
+
+On R15a, the first top layout with the mends at the top's ports, that check failed on one net
+(``net14014``, a 1.5 mm Metal4 run down a channel to ``u_slice0/scan_en``, ratio 1721.55 against
+200), while the flow's own check had reported none. The layout tool's database drops the gate areas
+that the slice's abstract gives under ``ANTENNAMODEL OXIDE1``, so the flow's antenna check and
+repair took every slice input for no gate. R14's nets into the slice had passed sign-off's check
+without that repair. The flow now enters each input's area again as a default model
+(``block_gate_areas``, ``port_mends.rst``). It takes the first area line of each pin, so of
+``core_rst_n``'s two layers only the first counts in the flow. Sign-off's check counts both and
+passes on R15.

@@ -163,6 +163,22 @@ On a copy of the GDS whose slice lacks the via cells under the first marker, the
 0.1040 um2 and the check fails (``min-area-markers-fault``). The real polygons are 0.0009 um2 over
 the rule; nothing was changed in the layout.
 
+Run R15
+-------
+
+On R15's top GDS (25 December, signoff 1.6d) ``make windowed-extra`` passed, six strips at a time
+in 40 minutes, beside the top's release run:
+
+.. code-block:: text
+
+   narita_psw: 272 rules run on each strip, 2.0 to 10.6 minutes a strip; 0 markers counted, 0 inside the kit's macros, 44732 in the margins
+   CHECK PASS windowed_extra
+
+The command's own run (``make drc-extra``, ``-j 3``) was started at 20:31, after R15's whole runs.
+Parts extra1 (LU.a, 686 s) and extra2 (LU.d, 878 s) ended with no error. The others were still
+running when this record was written, and the end of the working session stops them, so the two
+``tool:`` rows stay. An earlier start on R15b had been stopped when the top was built again.
+
 Antenna rules across the slice's edge
 -------------------------------------
 

@@ -146,9 +146,26 @@ top +0.444 ns), +9.815 ns in shift, and hold +0.066 ns at the fast corner, insid
 address pin. The scan shift traced the 16 boundary chains at 1,756 to 1,759 flops and returned every
 stream. ``make slice-budget-doc RUN=R15`` holds every budget on the placed top; on the routed top
 ``bist_start`` at ``u_slice1`` takes 0.991 ns against its 0.9 ns, and the other 16 groups hold.
-``make release-record RUN=R15`` read back all 26 views (``release_manifest.rst``).
+``make release-record RUN=R15`` read back all 26 views (``release_manifest.rst``), and ``make
+check-faults`` caught every planted fault, among them the three of ``gating_equiv_fault`` against
+the mended reference.
 
 A clean clone of b1335ad ran ``make handoff THREADS=4`` with an empty HOME and wrote both routed
 DEFs byte for byte. CI (``.ci/run``) passed on a clean clone of b1335ad in 26 minutes 38 seconds
 (``signoff_excerpts.rst``). ``make signoff`` from a clean checkout, which takes over two hours, was
 not repeated for R15.
+
+``make windowed-extra`` passed on R15's top GDS with no marker counted (``extra_rules.rst``). The
+command's own extra-rule DRC of the top was started again on R15; two of its parts ended with no
+error, and the rest were still running when this record was written.
+
+Not done or not met
+-------------------
+
+- ``make signoff`` from a clean checkout was not repeated for R15, for lack of time.
+- The routed top exceeds the slice's ``bist_start`` budget by 0.091 ns (review item PR-4). Raising
+  that budget needs a new slice build and sign-off, which this change left out.
+- The top's extra-rule DRC has no verdict from the command (two ``tool:`` rows).
+- A status capture whose edge meets the assertion of a core reset can take the result's bits
+  partly before the mask falls. No run places a capture at that instant.
+- The mutant survivors in ``signoff/pending`` stay as they were, and the top's draw is at its bar.

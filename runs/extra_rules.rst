@@ -175,9 +175,19 @@ in 40 minutes, beside the top's release run:
    CHECK PASS windowed_extra
 
 The command's own run (``make drc-extra``, ``-j 3``) was started at 20:31, after R15's whole runs.
-Parts extra1 (LU.a, 686 s) and extra2 (LU.d, 878 s) ended with no error. The others were still
-running when this record was written, and the end of the working session stops them, so the two
-``tool:`` rows stay. An earlier start on R15b had been stopped when the top was built again.
+Parts extra1 (LU.a, 686 s), extra2 (LU.d, 878 s) and extra3 (920 s) ended with no error, and extra5
+(499 s) with two M3.d markers of the known kind, at slice wire ends by the north pins of slices 2
+and 3. ``checks/extra_drc/min_area_markers`` on extra5's report settles both:
+
+.. code-block:: text
+
+   PASS M3.d (extra5.lyrdb) at (4065.645, 1555.160) to (4066.165, 1555.360): the Metal3 polygon that holds it is 0.1449 um2, at least 0.144
+   PASS M3.d (extra5.lyrdb) at (3714.285, 1555.160) to (3714.805, 1555.360): the Metal3 polygon that holds it is 0.1449 um2, at least 0.144
+   2 markers, 2 settled, 0 open
+   CHECK PASS min_area_markers
+
+extra0 and extra4 were still running when this record was written, and the end of the working
+session stops them, so the two ``tool:`` rows stay. An earlier start on R15b had been stopped when the top was built again.
 
 Antenna rules across the slice's edge
 -------------------------------------

@@ -156,8 +156,9 @@ DEFs byte for byte. CI (``.ci/run``) passed on a clean clone of b1335ad in 26 mi
 not repeated for R15.
 
 ``make windowed-extra`` passed on R15's top GDS with no marker counted (``extra_rules.rst``). The
-command's own extra-rule DRC of the top was started again on R15; two of its parts ended with no
-error, and the rest were still running when this record was written.
+command's own extra-rule DRC of the top was started again on R15. Four of its parts ended, with two
+M3.d markers at slice wire ends that ``min_area_markers`` settles at 0.1449 um2, and the two longest
+were still running when this record was written.
 
 Not done or not met
 -------------------

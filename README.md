@@ -115,8 +115,9 @@ estimate. The design holds 169,498 cells as routed, about 2.1 times the requirem
   top's parts ended, marking only M3.d at slice wire ends, from the command's black-box view of the
   slice (`checks/extra_drc/min_area_markers` measures 0.1449 um2 of Metal3 at each against 0.144),
   and the other two did not end in five runs of 2 h 30 min to 4 h 50 min. On R15 the command was
-  started again (`make drc-extra`, from 20:31): two extra parts ended with no marker, and the rest
-  were still running when this was written, since no run of over four hours fitted after R15.
+  started again (`make drc-extra`, from 20:31): four extra parts ended, with two M3.d markers of
+  the same kind, both settled at 0.1449 um2, and extra0 and extra4 were still running when this was
+  written, since no run of over four hours fitted after R15.
   `make windowed-extra` runs the kit's whole extra deck on 23 overlapping strips of the top
   instead, and passes on R15 with no marker counted (40 minutes at six strips at a time). Both are
   `tool:` rows in `signoff/pending` (`runs/extra_rules.rst`).

@@ -503,6 +503,188 @@ proc trim_block_clocks {tolerance spef} {
     return [dict size $needed]
 }
 
+# Block port shares on the routed top
+# A block port's share is the top's part of the boundary path, counted as the block's constraints
+# count its budget: for an input, the latest arrival at the pin less the late mean clock arrival at
+# the block's registers; for an output, the early mean plus the period, less the uncertainty and
+# the required time at the pin. Each mean is the clock pin's arrival plus the timing view's
+# insertion, less the step from the latest register to the mean in the block's own report. On
+# R15's routed top these shares read 0.08 to 0.09 ns above those that both netlists flat give, at
+# every pin, so holding them to the budgets holds the flat shares too.
+proc block_register_means {} {
+    global blocks
+    set clock [get_name [lindex [all_clocks] 0]]
+    set view [view_insertion [lindex [corner_libraries slow] end]]
+    set means {}
+    foreach block $blocks {
+        set step [block_register_step $block slow]
+        foreach inst [instances_of $block] {
+            set pin [get_pins [$inst getName]/$clock]
+            with_output_to_variable text [list report_arrival -scene func_slow -digits 4 $pin]
+            if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                error "no clock arrival at [get_full_name $pin] in func_slow"
+            }
+            set insertion [expr {[interpolate $view [get_property $pin slew_max_rise]] - $step}]
+            dict set means [$inst getName] [list [expr {$early + $insertion}] [expr {$late + $insertion}]]
+        }
+    }
+    return $means
+}
+
+# The share of one pin and the worst path that sets it, in mode func at the slow corner
+proc pin_share {pin early late} {
+    set period [get_property [lindex [all_clocks] 0] period]
+    set input [expr {[get_property $pin direction] eq "input"}]
+    set share {}
+    set worst {}
+    foreach edge {rise fall} {
+        set option [expr {$input ? "-${edge}_to" : "-${edge}_through"}]
+        set path [lindex [find_timing_paths $option $pin -path_delay max -scenes func_slow -group_path_count 1] 0]
+        if {$path eq {}} {
+            continue
+        }
+        foreach point [get_property $path points] {
+            if {[get_property $point pin] ne $pin} {
+                continue
+            }
+            if {$input} {
+                set value [expr {[get_property $point arrival] - $late}]
+            } else {
+                set value [expr {$early + $period - 0.25 - [get_property $point required]}]
+            }
+            if {$share eq {} || $value > $share} {
+                set share $value
+                set worst $path
+            }
+        }
+    }
+    return [list $share $worst]
+}
+
+# Every budgeted block pin: port, share and budget
+proc block_shares {} {
+    global blocks
+    set means [block_register_means]
+    set shares {}
+    foreach block $blocks {
+        set budget [block_budgets $block]
+        foreach inst [instances_of $block] {
+            lassign [dict get $means [$inst getName]] early late
+            foreach pin [get_pins [$inst getName]/*] {
+                set port [regsub {\[\d+\]$} [get_property $pin lib_pin_name] {}]
+                if {![dict exists $budget $port]} {
+                    continue
+                }
+                set share [lindex [pin_share $pin $early $late] 0]
+                if {$share ne {}} {
+                    dict set shares [get_full_name $pin] [list $port $share [dict get $budget $port]]
+                }
+            }
+        }
+    }
+    return $shares
+}
+
+proc shares_over {} {
+    set over {}
+    dict for {pin figures} [block_shares] {
+        lassign $figures port share budget
+        if {$share > $budget} {
+            dict set over $pin $figures
+        }
+    }
+    return $over
+}
+
+# A pin over its budget gets the cells of its worst path on the top's side sized, nearest the pin
+# first, each to the size of its own kind that gives the least share. Sizes are judged on the
+# extracted wires, which a change of size leaves valid; the round then legalizes and routes again.
+proc hold_block_shares {} {
+    global repair_dont_use
+    set means [block_register_means]
+    set count 0
+    dict for {name figures} [shares_over] {
+        lassign $figures port share budget
+        set pin [get_pins $name]
+        lassign [dict get $means [file dirname $name]] early late
+        lassign [pin_share $pin $early $late] share path
+        set input [expr {[get_property $pin direction] eq "input"}]
+        # Cells that drive the path between its register and the pin
+        set cells {}
+        set seen 0
+        foreach point [get_property $path points] {
+            set point_pin [get_property $point pin]
+            if {$point_pin eq $pin} {
+                set seen 1
+                continue
+            }
+            if {$input == $seen || [get_property $point_pin direction] ne "output"} {
+                continue
+            }
+            set cell [get_cells -of_objects $point_pin]
+            if {[llength [get_pins -quiet -of_objects $cell -filter "is_register_clock == 1"]] > 0} {
+                continue
+            }
+            lappend cells [get_full_name $cell]
+        }
+        if {$input} {
+            set cells [lreverse $cells]
+        }
+        puts [format "block share: %s %.3f ns against its budget of %s, %d cells on the path" \
+            $name $share $budget [llength $cells]]
+        foreach cell $cells {
+            set master [get_property [get_cells $cell] ref_name]
+            if {![regexp {^(.*)_\d+$} $master -> kind]} {
+                continue
+            }
+            set best_master $master
+            set best_share $share
+            foreach size [lsort -unique [lmap lib_cell [get_lib_cells */${kind}_*] {get_name $lib_cell}]] {
+                if {![regexp "^[string map {. \\.} $kind]_\\d+\$" $size] || $size eq $master} {
+                    continue
+                }
+                set barred 0
+                foreach pattern $repair_dont_use {
+                    if {[string match $pattern $size]} {
+                        set barred 1
+                    }
+                }
+                if {$barred} {
+                    continue
+                }
+                replace_cell [get_cells $cell] $size
+                set trial [lindex [pin_share $pin $early $late] 0]
+                if {$trial < $best_share - 0.005} {
+                    set best_share $trial
+                    set best_master $size
+                }
+            }
+            replace_cell [get_cells $cell] $best_master
+            set share [lindex [pin_share $pin $early $late] 0]
+            if {$best_master ne $master} {
+                puts [format "block share: %s sized %s from %s (share %.3f)" $cell $best_master $master $share]
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+proc report_block_shares {file} {
+    set channel [open $file w]
+    puts $channel [format "%-36s %-12s %8s %8s %8s" pin port share budget margin]
+    set over 0
+    dict for {pin figures} [block_shares] {
+        lassign $figures port share budget
+        puts $channel [format "%-36s %-12s %8.3f %8s %+8.3f" $pin $port $share $budget [expr {$budget - $share}]]
+        if {$share > $budget} {
+            incr over
+        }
+    }
+    close $channel
+    return $over
+}
+
 # SRAM clock trim
 # Each SRAM is clocked about 0.6 ns before the registers. Routing can make a macro's clock wire
 # longer than the tree stage estimated, so a macro that comes out more than the tolerance late

@@ -15,7 +15,7 @@ proc extract_and_read {name} {
 proc misses {} {
     return [expr {[worst_slack -max] < $::setup_margin || [worst_slack -min] < 0
         || [limit_violations] > 0 || [test_mode_violations] > 0 || [llength [bare_ports]] > 0
-        || ([llength $::blocks] > 0 && [block_clocks_off $::clock_trim])
+        || ([llength $::blocks] > 0 && ([block_clocks_off $::clock_trim] || [dict size [shares_over]] > 0))
         || [macro_clocks_late $::macro_skew $::macro_tolerance]}]
 }
 
@@ -51,6 +51,9 @@ proc eco_round {reference tolerance} {
         repair_test_mode_nets
     }
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
+    if {[llength $blocks] > 0} {
+        hold_block_shares
+    }
     repair_timing -hold -hold_margin 0.03
     detailed_placement
     global_connect
@@ -78,8 +81,14 @@ if {[macro_clocks_late $macro_skew $target_tolerance own]} {
 }
 puts "eco: $round rounds, [test_mode_violations] limit violations behind test_mode"
 
+# The blocks' port budgets hold on the routed top as well, or the stage fails: the placement's max
+# delays do not reach the clock tree, hold repair and routing.
 if {[llength $blocks] > 0} {
     report_block_offsets [block_clock_offsets]
+    set over [report_block_shares $stage_dir/reports/10_eco.shares.txt]
+    if {$over > 0} {
+        error "block budgets: $over block pins exceed their budgets on the routed top, see reports/10_eco.shares.txt"
+    }
 }
 check_antennas -report_file $stage_dir/reports/10_eco.antenna.txt
 report_scenes 10_eco

@@ -2,7 +2,7 @@ name,figure,value
 narita_psw,bench_bist_cycles,20489
 narita_psw,bench_cycles_per_block,221.5
 narita_psw,bench_slice_cycles_per_block,888.7
-narita_psw,cell_area_um2,973286
+narita_psw,cell_area_um2,973302
 narita_psw,core_area_um2,2.98604e+06
 narita_psw,die_area_um2,1.00023e+07
 narita_psw,excepted_endpoints,1788
@@ -14,7 +14,7 @@ narita_psw,power_mw,128.951
 narita_psw,setup_slack_ns,0.443587
 narita_psw,synth_cells,35146
 narita_psw,timed_endpoints,67541
-narita_psw,wire_length_um,5.70526e+06
+narita_psw,wire_length_um,5.70528e+06
 psw_slice,bench_bist_cycles,20489
 psw_slice,bench_cycles_per_block,221.5
 psw_slice,bench_slice_cycles_per_block,888.7

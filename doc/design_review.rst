@@ -310,11 +310,11 @@ and a sixth item carries a known gap of the testbench into the release.
      - Port registers stay within the port skew limit of their level's mean at both corners, the
        slice budget document is made again from the R14 top in all four placements, and flat
        timing closes in every mode.
-     - Sign-off port skew and ``make flat-timing`` on R14 and R15 (passed). ``doc/slice_budgets.rst``
-       on R15: every budget holds on the placed top, and on the routed top every one but
-       ``bist_start``, whose share at ``u_slice1`` is 0.991 ns against its 0.9 ns (open; 0.940 ns at
-       ``u_slice2`` on R14). The path closes in flat timing, since the slice registers the pin
-       directly; the budget can grow to 1.0 ns only with a new slice sign-off.
+     - Sign-off port skew and ``make flat-timing`` on R16 (passed). The top's ECO stage holds every
+       slice port share to its budget on the routed top and fails otherwise, and
+       ``doc/slice_budgets.rst`` on R16 gives every budget held on the placed and on the routed top
+       in all four placements (routed: least margin 0.083 ns, ``wfill_data`` at ``u_slice0``;
+       ``bist_start`` at most 0.800 ns against its 0.9 ns).
    * - PR-5
      - ``psw_pipe_reg`` loads its skid on an input transfer during a stall and its output when the
        stall ends, so an enable on one side's transfer loses or repeats a word. The testbench never
@@ -450,7 +450,8 @@ both levels' whole runs on R14 at commit 20ec043: slice 27 of 30 and 17 of 20, t
 of 20, with the same survivors as the slice's whole run and CI's top draw at commit bdd98e1. Survivors that repeat a release 1.1 survivor's change keep its
 analysis above. With the mends at the top's ports (R15, commit b1335ad) the slice's draw is the
 same, and the top's has the same survivors under new numbers: 22 for 21, 26 for 25 and 108 for
-107, again 26 of 30 and 17 of 20.
+107, again 26 of 30 and 17 of 20. The whole runs on R16 (commit 8dcda20) drew the same
+survivors under R15's numbers at both levels.
 
 .. list-table::
    :header-rows: 1
@@ -473,7 +474,7 @@ same, and the top's has the same survivors under new numbers: 22 for 21, 26 for 
      - The change of release 1.1's slice 105
      - As for that mutant above, a listed weakness (``signoff/pending``, ``testbench:early-candidates``)
      - As above
-   * - top 1, 21 (22 in R15), 90, 104 (control)
+   * - top 1, 21 (22 in R15 and R16), 90, 104 (control)
      - The changes of release 1.1's top 2, 20, 90 and 106 (104 now in slice 0's own window request
        buffer)
      - As for those mutants above
@@ -485,13 +486,13 @@ same, and the top's has the same survivors under new numbers: 22 for 21, 26 for 
        refinement ends elsewhere. The testbench compares only the results, and no run showed a
        difference (``testbench:coarse-candidates``).
      - Every coarse search
-   * - top 25 (26 in R15)
+   * - top 25 (26 in R15 and R16)
      - The gate of the BIST control's run counter is always open
      - None. The counter then also counts outside a run, but it is cleared in every quiet cycle
        before a run and read only at the run's end. Only its power changes. The command's prover did
        not decide it, so the draw meets its bar of 26 exactly.
      - Testbench run ``bist``
-   * - top 107 (control; 108 in R15)
+   * - top 107 (control; 108 in R15 and R16)
      - The change of release 1.1's top 108
      - As for that mutant above (``testbench:band-fill-busy``)
      - As above

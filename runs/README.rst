@@ -49,6 +49,8 @@ R15a  narita_psw  4472.64 x 2236.32  routed, GDS   +0.41     0.00      +0.07    
 R15b  narita_psw  4472.64 x 2236.32  routed, GDS   +0.39     0.00      +0.08      2,806     0    n/a         n/a
 R15   psw_slice   1087.68 x 1546.02  routed, GDS   +1.02     0.00      +0.03      1         0    881,875     52.4%
 R15   narita_psw  4472.64 x 2236.32  routed, GDS   +0.39     0.00      +0.08      2,806     0    n/a         52.1%
+R16   psw_slice   1087.68 x 1546.02  routed, GDS   +1.02     0.00      +0.03      1         0    881,875     52.4%
+R16   narita_psw  4472.64 x 2236.32  routed, GDS   +0.39     0.00      +0.08      2,806     0    n/a         52.1%
 ====  ==========  =================  ============  ========  ========  =========  ========  ===  ==========  ===========
 
 R1 is the first placement of both levels, at 128 absolute-difference units and the outline of the
@@ -95,6 +97,10 @@ the ECO's repair of those nets and a last round that holds each SRAM's clock to 
 The top's global route of R15b and R15 left more over the adjusted capacity than R14, all with free
 tracks, and detailed routing ended with no violation.
 
+R16 holds the slice port budgets on the routed top (``budget_hold.rst``): the top's ECO stage now
+measures every slice pin's share and sizes the path of any that exceeds its budget. Up to routing
+the top is R15's, and the slice again came out byte for byte as R14's.
+
 The records below explain the runs that decided something.
 
 ================================ ==================================================================
@@ -109,7 +115,7 @@ Record                           Decision
 ``dr10_slice_congestion.rst``    global-route congestion and corridor use of the placed slice
 ``bench_and_mutants.rst``        testbench figures, mutants and coverage at both levels
 ``bist_enable_rule.rst``         the macros' enable rule as an assertion, shown failing once
-``signoff_excerpts.rst``         the sign-off command's lines: R15's whole and release runs, and CI
+``signoff_excerpts.rst``         the sign-off command's lines: R16's whole and release runs, and CI
 ``first_route.rst``              the first clock trees, routing and GDS, and the first whole runs
 ``first_full_pass.rst``          run R12: flow fixes from R11's runs, whole runs and own checks
 ``closure.rst``                  run R13: outline at 52% routed, budgets, clock trims, spares
@@ -120,5 +126,7 @@ Record                           Decision
 ``power_recovery.rst``           release 1.2: power breakdown, clock gating, proofs and run R14
 ``release_1_2.rst``              release 1.2: whole and release runs, own checks, clean checkout
 ``port_mends.rst``               the mends at the top's ports, runs R15a to R15 and their sign-off
-``worst_paths.rst``              worst paths of both levels' R15 whole runs (generated)
+``budget_hold.rst``              the slice port budgets held on the routed top, run R16 and its
+                                 sign-off
+``worst_paths.rst``              worst paths of both levels' R16 whole runs (generated)
 ================================ ==================================================================

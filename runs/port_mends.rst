@@ -165,7 +165,8 @@ Not done or not met
 
 - ``make signoff`` from a clean checkout was not repeated for R15, for lack of time.
 - The routed top exceeds the slice's ``bist_start`` budget by 0.091 ns (review item PR-4). Raising
-  that budget needs a new slice build and sign-off, which this change left out.
+  that budget needs a new slice build and sign-off, which this change left out. Run R16 holds it
+  within the budget (``budget_hold.rst``).
 - The top's extra-rule DRC has no verdict from the command (two ``tool:`` rows).
 - A status capture whose edge meets the assertion of a core reset can take the result's bits
   partly before the mask falls. No run places a capture at that instant.

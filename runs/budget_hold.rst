@@ -127,3 +127,25 @@ record), each ended ``CHECK PASS``:
 
 ``mutant-lockstep`` and ``gating-equiv`` read only the RTL and the testbench, which did not
 change since R15, and were not run again on R16; CI runs ``mutant-lockstep``.
+
+Clean checkout and CI
+---------------------
+
+A clean clone of commit d7c6a8e (R16's flow and its records up to then) ran ``make signoff
+THREADS=8`` with an empty HOME in 1 h 19 min. It rebuilt both routed DEFs byte for byte
+(``43d60682...`` and ``32fa3de3...``), the slice's whole run ended ``SIGNOFF PASS psw_slice: 30
+passed`` with its record compared, the top's ``SIGNOFF PASS narita_psw: 31 passed``, and ``make
+checks`` ended ``checks: every own check passed`` (flat timing again +0.391 ns setup and +0.066 ns
+hold). CI (``.ci/run``) passed on another clean clone of d7c6a8e in 18 min 54 s
+(``signoff_excerpts.rst``).
+
+Not done or not met
+-------------------
+
+- The top's extra-rule DRC still has no verdict from the command. On R16 its part extra0 ended
+  for the first time (3 h 04 min, no marker), but extra4 ran 4 h 15 min without ending
+  (``extra_rules.rst``), so both ``tool:`` rows stay, with ``make windowed-extra`` and
+  ``min_area_markers`` standing in.
+- The ECO's share check uses the slices' timing views, whose register means come out 0.08 to 0.09
+  ns earlier than the flat measure's; that margin is on the safe side, and it was measured on R15
+  and R16 only.

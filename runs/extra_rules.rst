@@ -189,6 +189,32 @@ and 3. ``checks/extra_drc/min_area_markers`` on extra5's report settles both:
 extra0 and extra4 were still running when this record was written, and the end of the working
 session stops them, so the two ``tool:`` rows stay. An earlier start on R15b had been stopped when the top was built again.
 
+Run R16
+-------
+
+On R16's top GDS (25 December, signoff 1.6d) ``make windowed-extra`` passed, five strips at a
+time, in a copy of the build beside the slice's whole run:
+
+.. code-block:: text
+
+   narita_psw: 272 rules run on each strip, 1.6 to 9.1 minutes a strip; 0 markers counted, 0 inside the kit's macros, 44740 in the margins
+   CHECK PASS windowed_extra
+
+The command's own run (``make drc-extra``, ``-j 3``) started at 23:34 in the same copy, once the
+slice's whole run had passed on the slice's GDS. Parts extra1, extra2 and extra3 ended with no
+marker (by 00:15), the main rules (back, front, wells) with none, and extra5 with the two M3.d
+markers of R15 at the same places, which ``checks/extra_drc/min_area_markers`` settles again at
+0.1449 um2 each (``CHECK PASS min_area_markers``). extra0, the deck's remaining rules, ended for
+the first time on the top's whole die, at 02:43 after 11,021 s, with no marker:
+
+.. code-block:: text
+
+   Number of DRC errors for maximum rule set: 0
+   ... KLayout DRC run for maximum ruleSet completed in 11020.57 seconds
+
+extra4 (LU.c and LU.c1) had run 4 h 15 min without ending when it was stopped, so that this change
+could land. The command therefore gave no verdict, and the two ``tool:`` rows stay as they are.
+
 Antenna rules across the slice's edge
 -------------------------------------
 

@@ -9,7 +9,7 @@ hardened slice, `psw_slice`, and 20 SRAM macros, with memory BIST and scan.
 
 ![Placed top level by unit](doc/images/unit_picture_narita_psw.png)
 
-The picture shows the top of run R15 as placed and routed, its cells coloured by unit: the four
+The picture shows the top of run R16 as placed and routed, its cells coloured by unit: the four
 band macros along the north, the coarse search below them, the allocator and AXI master to the
 east, the port banks in a strip over the four slice placements. It is drawn from the routed DEF by
 `scripts/unit_picture` (`make unit-pictures`). The slice's picture and routed pictures of both
@@ -19,17 +19,21 @@ levels by layer pair are in `doc/images/`.
 
 This is **release 1.2 with three mends at the top's ports**: an early `src_sof` now waits for a
 pending BIST, a frame keeps the configuration captured before its `src_sof` was taken, and a status
-capture in or just after a core reset reads no BIST result. The design, constraints and sign-off
-configuration are those of commit b1335ad (RTL 665ac3f, testbench 141a43b, flow 2c7acb3, 4c460d5
-and b1335ad); later commits change only records. Both levels' whole and release `signoff run`s end
-SIGNOFF PASS on its layout, and the workload energy still meets its goal, 26.2% below release 1.1.
-One review item is met only in part (below). `runs/port_mends.rst` records the defects, their
-tests, the mends and the runs.
+capture in or just after a core reset reads no BIST result. The slice's port budgets now hold on
+the routed top as well as on the placed one. The design, constraints and sign-off configuration
+are those of commit b1335ad (RTL 665ac3f, testbench 141a43b), and the flow that of commit 8dcda20,
+whose ECO stage holds every slice port share to its budget; later commits change only documents
+and records.
+Both levels' whole and release `signoff run`s end SIGNOFF PASS on its layout, and the workload
+energy still meets its goal, 26.2% below release 1.1. `runs/port_mends.rst` records the defects,
+their tests, the mends and their runs, and `runs/budget_hold.rst` the budgets on the routed top.
 
-The layout is run R15 (`make handoff`): the slice is R14's byte for byte (routed DEF
-`32fa3de3...`), and the top is built again from synthesis (routed DEF `849a0f8e...`), in R14's
-outline (slice 1,087.68 x 1,546.02 um, die 4,472.64 x 2,236.32 um). A clean clone of b1335ad
-rebuilt both DEFs byte for byte.
+The layout is run R16 (`make handoff`): the slice is R14's byte for byte (routed DEF
+`32fa3de3...`), and the top is R15's up to routing, with one buffer sized up in the ECO (routed
+DEF `43d60682...`), in R14's outline (slice 1,087.68 x 1,546.02 um, die 4,472.64 x 2,236.32 um).
+A clean clone of commit d7c6a8e ran `make signoff THREADS=8` with an empty HOME in 1 h 19 min:
+it rebuilt both routed DEFs byte for byte, both whole runs ended SIGNOFF PASS (the slice's with
+30 passed, its record compared, and the top's with 31), and every own check passed.
 
 ```
 SIGNOFF PASS psw_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
@@ -38,22 +42,20 @@ SIGNOFF PASS narita_psw: 30 passed; not applicable: frozen, rebuilt, faults, rec
 SIGNOFF PASS narita_psw: 31 passed; not applicable: frozen, rebuilt, faults
 ```
 
-Those are the whole runs with `--record` and the `--release` runs of the slice and the top on R15,
-on 25 December with sign-off command 1.6d: the slice's from commit 557197a, whose design, testbench
-and slice files are those of b1335ad (every input that its report lists has the same SHA-256), and
-the top's from b1335ad. Their summaries and both levels' worst paths are in
-`runs/signoff_excerpts.rst` and `runs/worst_paths.rst`. `make signoff` from a clean checkout was
-not repeated in full for R15 (it takes over two hours); the clean clone ran `make handoff` and CI.
+Those are the whole runs with `--record` and the `--release` runs of the slice and the top on R16,
+on 25 December with sign-off command 1.6d, all from commit 8dcda20. Their summaries and both
+levels' worst paths are in `runs/signoff_excerpts.rst` and `runs/worst_paths.rst`.
 
 ### Power on the workload
 
 The workload energy stays 26.2% below release 1.1's, against the 10% that the target asks for and
 the goal of at most 113,403.5 nJ in `signoff/narita_psw.toml`. Every column comes from the same
 sign-off command (1.6d) on the same workload of 720,821.1 ns, at the typical corner: R13's from
-release 1.1's whole runs, R14's from release 1.2's, R15's from this layout's. The slice of R15 is
-R14's. `make power-breakdown` breaks the figures down by unit (`runs/power_recovery.rst`).
+release 1.1's whole runs, R14's from release 1.2's, R15's and R16's from their own. The top's
+figures of R15 and R16 agree to the last digit shown, and the slice of both is R14's. `make
+power-breakdown` breaks the figures down by unit (`runs/power_recovery.rst`).
 
-| Power on the workload (mW) | Slice, R13 | Slice, R14 and R15 | Top, R13 | Top, R14 | Top, R15 |
+| Power on the workload (mW) | Slice, R13 | Slice, R14 to R16 | Top, R13 | Top, R14 | Top, R15 and R16 |
 |---|---|---|---|---|---|
 | clock | 5.461 | 4.371 | 16.813 | 10.373 | 9.962 |
 | sequential | 13.280 | 9.633 | 40.602 | 21.493 | 21.630 |
@@ -71,7 +73,7 @@ holds beside the energy goal.
 
 ### Targets
 
-| Target (specification) | Measured (run R15) | Source |
+| Target (specification) | Measured (run R16) | Source |
 |---|---|---|
 | Core clock 8.70 ns, func and bist, slow corner (1.08 V, 125 C), 5% OCV, 250 ps uncertainty | sign-off setup slack +1.016 ns (slice), +0.444 ns (top, with the slice's views) | whole runs |
 | Hold at the fast corner, 50 ps uncertainty | +0.048 ns (slice), +0.078 ns (top) | whole runs |
@@ -92,7 +94,7 @@ holds beside the energy goal.
 | Size, about 16,000 cells a slice and 15,000 in the top (79,000 in all) | 21,866 a slice and 35,146 in the top at synthesis; as routed 29,276 and 52,394, 169,498 in all | sign-off size, `runs/cell_counts.rst` |
 | Mutant draws | slice 27 of 30 and 17 of 20, top 26 of 30 and 17 of 20, against bars of 26 and 14 | whole runs |
 | Every gated unit equal to release 1.1 (with the port mends) with `test_mode` at 0 | 33 proofs | `make gating-equiv` |
-| Slice port budgets hold in all four placements | placed top: all 17 groups; routed top: 16 of 17, `bist_start` at `u_slice1` 0.991 ns against 0.9 ns (open) | `doc/slice_budgets.rst` (`make slice-budget-doc RUN=R15`) |
+| Slice port budgets hold in all four placements | all 17 groups on the placed and on the routed top; least routed margin 0.083 ns (`wfill_data` at `u_slice0`), `bist_start` at most 0.800 ns against 0.9 ns | `doc/slice_budgets.rst` (`make slice-budget-doc RUN=R16`); the top's ECO stage fails on a share over budget |
 
 `AD_UNITS` is 96, the value in the accepted range of 96 to 192 that brings a slice nearest its
 estimate. The design holds 169,498 cells as routed, about 2.1 times the requirements' estimate of
@@ -100,36 +102,28 @@ estimate. The design holds 169,498 cells as routed, about 2.1 times the requirem
 
 ### Open items
 
-- `make signoff` from a clean checkout, which the requirements name as the sign-off, was not
-  repeated for R15. The runs above ran in the working build; a clean clone rebuilt both routed DEFs
-  byte for byte and passed CI.
-- The slice port budget of `bist_start` (0.9 ns) is exceeded on the routed top of R15 by 0.091 ns
-  at `u_slice1` (0.040 ns at `u_slice2` in R14, `doc/slice_budgets.rst`); every other budget holds
-  in all four placements, placed and routed. The whole path closes in flat timing, because the
-  slice registers the pin directly. A budget of 1.0 ns would hold, but the slice constraints carry
-  the budget, so raising it means building and signing off the slice again, which this change did
-  not do (review item PR-4).
 - The top's DRC with the kit's extra rules (`make drc-extra`) has no verdict from the sign-off
   command. The release runs leave the extra rules out, as the command does at a release of over
   10,000 cells, and the slice's whole run passes with them. On R13 and R14 all but two of the
   top's parts ended, marking only M3.d at slice wire ends, from the command's black-box view of the
   slice (`checks/extra_drc/min_area_markers` measures 0.1449 um2 of Metal3 at each against 0.144),
-  and the other two did not end in five runs of 2 h 30 min to 4 h 50 min. On R15 the command was
-  started again (`make drc-extra`, from 20:31): four extra parts ended, with two M3.d markers of
-  the same kind, both settled at 0.1449 um2, and extra0 and extra4 were still running when this was
-  written, since no run of over four hours fitted after R15.
-  `make windowed-extra` runs the kit's whole extra deck on 23 overlapping strips of the top
-  instead, and passes on R15 with no marker counted (40 minutes at six strips at a time). Both are
-  `tool:` rows in `signoff/pending` (`runs/extra_rules.rst`).
+  and the other two did not end in five runs of 2 h 30 min to 4 h 50 min. On R16, started at
+  23:34 on 25 December, one of them, extra0 (the deck's remaining rules), ended for the first time,
+  after 3 h 04 min, with no marker; extra1, extra2, extra3 and the main rules ended with none, and
+  extra5 with the two M3.d markers of the known kind, both settled at 0.1449 um2. extra4 (LU.c and
+  LU.c1) ran 4 h 15 min without ending and was stopped to land this change. `make windowed-extra`
+  runs the kit's whole extra deck on 23 overlapping strips of the top instead, and passes on R16
+  with no marker counted (five strips at a time). Both are `tool:` rows in `signoff/pending`
+  (`runs/extra_rules.rst`).
 - The top's draw catches 26 of 30, exactly its bar. Survivor 26 (25 in release 1.2's draw) holds
   the gate of the BIST control's run counter open, which only makes the counter count while it is
   not read; the command's prover did not decide it.
 - Mutant survivors not excluded, each listed with the run that would catch it in
   `signoff/pending` (rows `testbench:*`): slice 105 of release 1.1 (104 in the later draws), top
-  94 and 108 of release 1.1 (108 is 107 of release 1.2's draw and 108 of R15's), and top 3 of the
-  later draws, a bit of a SAD in the coarse ranking, which the testbench cannot see because it
-  compares only the results. The review table gives every survivor's effect at the ports. The runs
-  that would catch them were not part of this change.
+  94 and 108 of release 1.1 (108 is 107 of release 1.2's draw and 108 of R15's and R16's), and
+  top 3 of the later draws, a bit of a SAD in the coarse ranking, which the testbench cannot see
+  because it compares only the results. The review table gives every survivor's effect at the
+  ports. The runs that would catch them were not part of this change.
 - The testbench never stalls `cand_*` or `wreq_*` at a slice (`runs/bench_and_mutants.rst`), so a
   change of a slice port's handshake is covered only by a proof. The unit proofs of `make
   gating-equiv` cover every changed skid buffer and port unit (review item R4-1).
@@ -144,12 +138,12 @@ estimate. The design holds 169,498 cells as routed, about 2.1 times the requirem
   capture reads 0 until a run finishes.
 - The top's own sign-off runs the testbench without the slice monitors, since they would reach
   inside its design. The same runs with the monitors pass in the slice's sign-off on the harness.
-- The bench check took 112 s at the slice and 127 s at the top in CI, Verilator's build included,
+- The bench check took 127 s at the slice and 82 s at the top in CI, Verilator's build included,
   against the command's note of 40 s for the runs, which makes the gate-level and mutant runs slow.
 - The slice's views and the GDS merges of both levels follow their inputs' dates, not their
-  content, so a build beside newer scripts writes them again. On R15 that merged the slice's GDS
-  again with only new time stamps; the file that the slice's sign-off had judged was restored byte
-  for byte (its SHA-256 as the slice's report lists it) before the top's runs (`runs/port_mends.rst`).
+  content, so a build beside newer scripts writes them again. In R16 the slice's GDS was so merged
+  again, with only new time stamps, and the slice was signed off again on that file before the
+  top's runs (`runs/budget_hold.rst`).
 
 ### Release 1.1
 
@@ -176,11 +170,12 @@ before it (141a43b). An RTL change needs such a reason, written in its commit.
 - `doc/slice_budgets.rst`: the slice port budgets against the top's shares in all four placements.
 - `doc/design_review.rst`: the review findings and the tests or runs that cover them.
 - `runs/port_mends.rst`: the mends at the top's ports, the layout runs R15a to R15 and their
-  sign-off and own checks.
+  sign-off and own checks, and `runs/budget_hold.rst`: the slice port budgets held on the routed
+  top, run R16, its sign-off and own checks.
 - `runs/power_recovery.rst`: release 1.2, from the power breakdown of release 1.1 to the gated
   layout R14, and `runs/release_1_2.rst`: its sign-off runs, own checks and clean-checkout repeat.
 - `runs/README.rst`: the table of layout runs and the records of the runs that decided something,
-  with the sign-off command's lines of R15's runs and of CI in `runs/signoff_excerpts.rst`.
+  with the sign-off command's lines of R16's runs and of CI in `runs/signoff_excerpts.rst`.
 
 ## Building and testing
 
@@ -209,9 +204,9 @@ SIGNOFF PASS counts as signed off.
 | `make check-faults` | each own check on a bad input, which it must fail |
 | `make layout-pictures` | the routed pictures in `doc/images/` |
 | `make pictures` | the placement pictures in `doc/images/` |
-| `make unit-pictures PICTURE_RUN=R15` | the placement pictures by unit and the routed pictures by layer pair in `doc/images/` |
-| `make release RUN=R15` | the hand-off folder `build/release/` with every view of both levels, its manifest, and a read-back of each view |
-| `make cell-counts`, `make chain-listing`, `make slice-budget-doc RUN=R15`, `make worst-paths RUN=R15`, `make pin-map`, `make supply-feeds` | the generated tables: cell counts, scan chain listings, the slice budget document, the worst paths of the whole runs, the pin map and the top's supply feed points |
+| `make unit-pictures PICTURE_RUN=R16` | the placement pictures by unit and the routed pictures by layer pair in `doc/images/` |
+| `make release RUN=R16` | the hand-off folder `build/release/` with every view of both levels, its manifest, and a read-back of each view |
+| `make cell-counts`, `make chain-listing`, `make slice-budget-doc RUN=R16`, `make worst-paths RUN=R16`, `make pin-map`, `make supply-feeds` | the generated tables: cell counts, scan chain listings, the slice budget document, the worst paths of the whole runs, the pin map and the top's supply feed points |
 
 `build/` holds every result and is not committed. `make` redoes a layout stage when the content of
 its inputs changes; the slice's views and the GDS merges follow their inputs' dates.
